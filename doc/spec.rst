@@ -1,0 +1,395 @@
+Demura interpolator specification
+=================================
+
+The demura interpolator corrects the mura of a QHD panel (2560 x 1440) in the
+timing controller. The panel's correction is stored as signed 8-bit offsets on
+an 8-pixel knot grid of 321 x 181 knots, with one knot plane for each of
+``PLANES`` gray levels (5 in this revision). Every clock the block takes a pair
+of 30-bit RGB pixels with DE, HSYNC and VSYNC, interpolates an offset for each
+pixel with a bicubic Catmull-Rom filter over the knot grid, interpolates
+linearly between the two gray planes that bracket each subpixel, adds the
+result and clips it. The pair leaves exactly 10 clocks later, with DE and the
+syncs delayed by the same 10 clocks.
+
+The knot table arrives once a frame from the chip's flash loader as a stream
+of 48-bit words, one knot with all its planes. Five row banks of SRAM hold the
+rows that the filter needs. Four of them feed the filter while the fifth is
+refilled.
+
+The reference model in ``model/demura_model.py`` is the bit-exact statement
+of the arithmetic below. Where this document and the model differ, the model
+is wrong and is corrected.
+
+Clocks, modes and targets
+-------------------------
+
+=============  =========================  ===============  ==========================
+clock          functional mode ``func``   shift mode       notes
+=============  =========================  ===============  ==========================
+``clk``        8.2815 ns (120.75 MHz)     40 ns (25 MHz)   8.0 ns (125 MHz) after ECO
+``apb_pclk``   20 ns (50 MHz)             40 ns            asynchronous to ``clk``
+=============  =========================  ===============  ==========================
+
+In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1.
+The uncertainty is 240 ps for setup and 50 ps for hold on every clock in every
+mode. Setup is signed off at slow_1p08V_125C, hold at slow_1p08V_125C and
+fast_1p32V_m40C, with 5% OCV on cells and nets.
+
+The base revision is synthesized, placed, clocked and repaired against
+8.0 ns and signed off at 8.2815 ns from the same SDC, because the ECO to
+125 MHz may only resize, add or move standard cells on at most 4% of the
+instances. Every base run records the endpoints with less than 0.28 ns of
+slack at 8.2815 ns, since those are the ECO's work.
+
+================================  ===========================================
+item                              target
+================================  ===========================================
+pixel latency                     exactly 10 clocks
+throughput                        2 pixels a clock, sustained
+pixel input delay                 45% of the ``clk`` period
+pixel output delay                40% of the ``clk`` period
+knot stream input/output delay    50% of the ``clk`` period
+APB input/output delay            10 ns of 20 ns
+scan ports in ``shift``           40% of 40 ns
+static IR drop                    3% of the supply on each rail
+signal layers                     Metal1 to Metal5
+block supply pins                 TopMetal1 (TopMetal2 belongs to the chip)
+utilization                       56%, outline about 2:1
+================================  ===========================================
+
+Video timing
+------------
+
+Pixel pair ``q`` of a line holds pixels ``x = 2q`` (``pix_in_data[29:0]``)
+and ``x = 2q + 1`` (``pix_in_data[59:30]``). In each pixel R is in bits
+[29:20], G in [19:10] and B in [9:0]. All syncs and DE are active high.
+
+The block counts the pairs with DE high since the last HSYNC leading edge,
+so the first pair with DE high in a line is pair 0. Lines are counted from
+the VSYNC leading edge. The line index ``y`` of a line is the number of lines
+with DE high since the last VSYNC leading edge. A line with no DE (vertical
+blanking) does not advance ``y``.
+
+The source must keep the following timing. Cycles are counted at the block's
+ports.
+
+==================================================  ===========  ===========
+rule                                                minimum      QHD RB
+==================================================  ===========  ===========
+HSYNC leading edge to first DE of the line          32 clocks    56 clocks
+last DE of a line to next HSYNC leading edge        8 clocks     24 clocks
+HSYNC high time                                     1 clock      16 clocks
+DE high time in a line                              1 clock      1280 clocks
+==================================================  ===========  ===========
+
+DE is high in one run per line. A line may be shorter than 1280 pairs and a
+frame may have fewer than 1440 active lines. Pairs beyond 1280 and lines
+beyond 1440 are corrected with the edge knots. A VSYNC leading edge may come
+in the same cycle as an HSYNC leading edge or anywhere in the horizontal
+blanking, but never between an HSYNC leading edge and the end of that line's
+DE. When both rise in one cycle, the frame restart comes first, so that HSYNC
+starts the prefetch of line 0.
+
+Arithmetic
+----------
+
+Knots and weights
+~~~~~~~~~~~~~~~~~
+
+A knot ``K[r][c][p]`` is the signed 8-bit offset of plane ``p`` at knot row
+``r`` (0 to 180) and column ``c`` (0 to 320), in quarter codes of the 10-bit
+pixel scale. Knot ``(r, c)`` sits on pixel ``(8c, 8r)``.
+
+The filter is Catmull-Rom (cubic convolution, a = -0.5). At phase ``k/8``
+(``k`` = 0 to 7) its four weights, scaled by 1024, are integers:
+
+====  =======  ======  ======  ======
+k     W0       W1      W2      W3
+====  =======  ======  ======  ======
+0     0        1024    0       0
+1     -49      987     93      -7
+2     -72      888     232     -24
+3     -75      745     399     -45
+4     -64      576     576     -64
+5     -45      399     745     -75
+6     -24      232     888     -72
+7     -7       93      987     -49
+====  =======  ======  ======  ======
+
+``W0 = -k^3 + 16k^2 - 64k``, ``W1 = 3k^3 - 40k^2 + 1024``,
+``W2 = -3k^3 + 32k^2 + 64k`` and ``W3 = k^3 - 8k^2``. Each row sums to 1024.
+The weights are held as 12-bit signed constants.
+
+Vertical stage
+~~~~~~~~~~~~~~
+
+For line ``y`` the knot interval is ``j = y >> 3`` and the phase is
+``ky = y & 7``. The four rows are ``clamp(j - 1 + t, 0, 180)`` for ``t`` = 0
+to 3. A row that is not valid for the line (see `Late and missing rows`_)
+contributes knots of zero. For each column ``c`` and plane ``p``::
+
+    Sy = sum over t of W[ky][t] * K[row_t][c][p]      (19 bits signed)
+    V[c][p] = (Sy + 32) >> 6                          (13 bits signed)
+
+``>>`` is an arithmetic shift, so the rounding is half up. ``V`` is in units
+of 1/64 code.
+
+Horizontal array
+~~~~~~~~~~~~~~~~
+
+For pixel ``x`` the knot interval is ``i = x >> 3`` and the phase is
+``kx = x & 7``. Both pixels of a pair share one interval. The four columns are
+``clamp(i - 1 + t, 0, 320)``. For each plane::
+
+    Sx = sum over t of W[kx][t] * V[col_t][p]         (23 bits signed)
+    O[p] = (Sx + 2048) >> 12                          (11 bits signed)
+
+``O`` is the plane offset of the pixel in units of 1/16 code. Its magnitude
+never exceeds 801, because the sum of the absolute weights is at most 1280.
+
+Gray stage
+~~~~~~~~~~
+
+The register file holds ``PLANES`` level positions ``L[0..PLANES-1]``
+(10 bits) and ``PLANES - 1`` gaps ``G[0..PLANES-2]`` (16 bits unsigned, unit
+2^-15). Software sets the levels in ascending order and
+``G[k] = round(32768 / (L[k+1] - L[k]))``. The hardware does not check the
+order. For each subpixel value ``v`` (10 bits)::
+
+    n = number of k with v >= L[k]
+    k = clamp(n - 1, 0, PLANES - 2)
+    d = v - L[k]                                      (11 bits signed)
+    t = 0                                if d <= 0
+    t = min((d * G[k]) >> 5, 1024)       otherwise    (0 to 1024, unit 1/1024)
+    off = (O[k] * 1024 + (O[k+1] - O[k]) * t + 512) >> 10
+
+``off`` is in units of 1/16 code and lies between ``O[k]`` and ``O[k+1]``.
+``d * G[k]`` takes the 10 low bits of ``d`` (``d`` is positive there) as an
+unsigned 10 x 16 product.
+
+Apply
+~~~~~
+
+::
+
+    out = clamp(v + ((off + 8) >> 4), 0, 1023)
+
+Each subpixel uses the plane offsets of its own pixel. When correction is not
+active (see `Configuration`_), or DE is low, ``out = v``.
+
+Pipeline
+--------
+
+The pair sampled at clock edge ``n`` is driven on ``pix_out_*`` from edge
+``n + 9`` on, so the next block samples it at edge ``n + 10``. The pixel path
+has exactly ten register stages, ``P0`` (input registers) to ``P9`` (output
+registers), and every output comes straight from a register. DE, HSYNC and
+VSYNC take the same ten stages. No stage holds a whole multiply with its
+carry-propagate add: products leave their stage in carry-save form and the add
+and the saturation follow in the next one.
+
+=====  ============================================  ================================
+stage  pixel path                                    offset path
+=====  ============================================  ================================
+P0     input registers                               phase weights selected
+P1     ``v`` minus every level, bracket ``k``        x dot products, partial products
+P2     ``d * G[k]``, partial products, carry-save    compression, carry-save
+P3     carry-propagate add, saturate ``t``           carry-propagate add, round
+P4     ``t`` held                                    plane offsets ``O`` registered
+P5     select ``O[k]``, ``O[k+1]``, difference
+P6     ``diff * t + O[k] * 1024``, carry-save
+P7     carry-propagate add, round
+P8     add to ``v``, clip, bypass select
+P9     output registers
+=====  ============================================  ================================
+
+The horizontal array needs only the interval and the phase, which are known
+when the pair enters, so it runs beside the pixel path. The window holds the
+four vertical results of the pair's interval when the pair is in P1.
+
+Knot table and banks
+--------------------
+
+Stream
+~~~~~~
+
+A word is accepted in every cycle in which ``knot_valid`` and ``knot_ready``
+are both high at the clock edge. Plane ``p`` is in ``knot_data[8p+7:8p]``,
+and bits [47:40] hold the spare byte (plane 5 when ``PLANES`` is 6). The
+table is sent row by row, column 0 to 320 within a row, 58,101 words in all.
+``knot_first`` marks row 0, column 0.
+
+``knot_ready`` comes from a register and never depends on ``knot_valid`` in
+the same cycle. It is low in reset, while the shadow ``enable`` is 0, before
+the first VSYNC after reset, after row 180 is complete until the next VSYNC,
+and while the bank of the row being filled is not free. It may stay high for
+one cycle after one of these conditions starts, and a word accepted in that
+cycle is kept and written.
+
+Table restart
+~~~~~~~~~~~~~
+
+The table restarts at every VSYNC leading edge. The restart takes effect at
+the edge after the one at which ``pix_in_vsync`` is first sampled high (edge
+``n + 1`` for VSYNC first sampled at edge ``n``). From then on the loader
+discards words until one with ``knot_first``, which is taken as row 0,
+column 0. A marked word accepted at edge ``n + 1`` starts the new table and is
+kept. A marked word at any other position restarts the count at row 0
+(that word is row 0, column 0) and sets the sticky status bit
+``knot_misaligned``. The restart also marks every bank empty.
+
+The chip's flash loader must restart its table at VSYNC and must not offer its
+marked word before edge ``n + 1``. We recommend that it waits four clocks after
+it sees VSYNC, which also covers a loader that sees VSYNC a few clocks before
+this block does.
+
+Banks
+~~~~~
+
+Row ``r`` is stored in bank ``r mod 5``, at word address ``c``. Each bank is
+one 512x32 macro (planes 0 to 3) and one 512x16 macro (plane 4 and the spare
+byte), with 321 of the 512 words used. Each bank keeps the row number that it
+holds and whether that row is complete. A row is complete once all 321 of its
+words have been accepted.
+
+Bank ``b`` is free for a new row when it holds no row of the current table,
+or when the row that it holds is below ``j - 1``, where ``j`` is the current
+interval. In normal operation this lets the loader fill rows up to ``j + 3``
+at interval ``j``. Freedom is decided by the row that the bank holds, never by
+its position in the window.
+
+The interval ``j`` is that of the line whose prefetch was started last. It
+changes at the HSYNC leading edge that starts a prefetch, not at DE. At the
+VSYNC leading edge it is set to 0, so rows 0 to 3 can be loaded in the
+vertical blanking and row 4 from the prefetch of line 8 on.
+
+Each bank wrapper gives reads priority. A write that meets a read of the same
+bank waits in a one-word holding register and is written in the next cycle
+without a read. No macro ever sees a read and a write in one cycle.
+
+Late and missing rows
+~~~~~~~~~~~~~~~~~~~~~
+
+The prefetch of every line starts at its HSYNC leading edge, whatever the
+state of the banks. At that point the block decides, once for the whole line,
+which of the four rows are valid. A row is valid if its bank holds that row
+and its last word was accepted at or before the edge at which ``pix_in_hsync``
+is first sampled high. When VSYNC and HSYNC rise in the same cycle, the
+prefetch already sees every bank empty. A row that is not valid contributes
+zero knots for the whole line, at the start of a frame and in mid-frame alike.
+No bank whose row is not valid is read.
+
+If any of the four rows of a line is not valid and the line has DE, the
+sticky status bit ``refill_late`` is set at the line's first DE. It is set
+only while the shadow ``enable`` is 1 and the block is primed, with ``bypass``
+either way, so that software can watch the table load while bypassed. Late words are still written, so a row that
+completes during a line is used from the next line's prefetch on.
+
+With the base timing (1360 clocks a line), a row has 10,880 clocks from the
+prefetch of line ``8j`` to that of line ``8j + 8``. The loader must deliver
+at least 321 words in every 8 lines, and rows 0 to 2 between the VSYNC leading
+edge and the HSYNC of the first active line.
+
+Configuration
+-------------
+
+Correction is active for a frame when the shadow ``enable`` is 1, the shadow
+``bypass`` is 0 and the block is primed. The block is primed at the first
+VSYNC leading edge after a reset of ``clk``. The shadow registers load at each
+VSYNC leading edge, so ``enable``, ``bypass``, the levels and the gaps change
+only at a frame start. The shadows reset to ``enable`` 0, ``bypass`` 1 and all
+levels and gaps 0.
+
+``enable`` 0 stops the loader and the clocks of the horizontal array and
+gray stage, and passes pixels unchanged. ``bypass`` 1 passes pixels unchanged
+while the table keeps loading.
+
+Commit
+~~~~~~
+
+Software writes the configuration registers, then writes CTRL with ``commit``
+set. The APB side copies the working registers into the committed set, which
+changes only on a software commit, and raises a four-phase request towards
+``clk``. When the synchronized request rises (edge ``c``), the ``clk`` side
+copies the committed set into a staging register. It keeps the copy only if
+the synchronized request is still high at edges ``c + 1``, ``c + 2`` and
+``c + 3``. It then moves the copy into the holding register, marks the holding
+register for loading at the next VSYNC and acknowledges. A copy whose request
+falls in that window (an APB reset) is dropped, and the holding register keeps
+the last accepted commit. The shadows load from the holding register at the
+next VSYNC leading edge, and the last commit accepted before a VSYNC wins.
+
+``commit_pending`` is high from the commit write until the acknowledge has
+returned to idle, about 6 ``apb_pclk`` and 8 ``clk`` cycles. While it is high
+a write to CTRL, LEVEL or GAP is refused with PSLVERR and changes nothing.
+A commit accepted by the ``clk`` side at least 4 ``clk`` cycles before the
+edge that restarts the frame takes effect in that frame.
+
+Status
+~~~~~~
+
+``refill_late`` and ``knot_misaligned`` are sticky bits in the ``clk``
+domain. They reach the APB side through two-flop synchronizers. Writing 1 to a
+bit of STATUS sends a clear request to the ``clk`` side through a handshake of
+its own. When a clear and a new event for the same bit meet in one ``clk``
+cycle, the event wins and the bit stays set.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. In ``test_mode`` the synchronizers are
+bypassed, so the tester controls the flip-flops' resets directly.
+
+==============  ================================  ================================
+reset           clears                            keeps
+==============  ================================  ================================
+``rst_n``       datapath, loader, bank tags,      APB registers, committed set
+                staging, holding and shadow
+                registers, sticky status
+``apb_presetn`` APB registers, committed set,     shadow and holding registers,
+                APB side of every handshake       table, sticky status
+==============  ================================  ================================
+
+While ``rst_n`` is low ``knot_ready`` is low and every pixel output is 0.
+While ``apb_presetn`` is low ``apb_pready`` is low. When ``rst_n`` ends, the
+``clk`` side sends a reload request through a synchronizer, and the APB side
+handles it as a commit of the committed set, so the last committed
+configuration returns from the next VSYNC without software. A handshake that
+either reset interrupts returns to idle on both sides without a spurious copy.
+
+======================  ============================================
+reset                   minimum low time
+======================  ============================================
+``rst_n``               4 ``clk`` cycles and 3 ``apb_pclk`` cycles
+``apb_presetn``         4 ``apb_pclk`` cycles and 4 ``clk`` cycles
+======================  ============================================
+
+An access may start in the first cycle after a reset ends: the first APB setup
+phase on the first ``apb_pclk`` edge after the synchronized release, and the
+first knot word or pixel in the first ``clk`` cycle after it.
+
+Test and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. There are 8 chains in the ``clk``
+domain and 1 in the ``apb_pclk`` domain. No chain crosses domains, so no
+lockup latch is needed. The scan ports are declared in the RTL and the chains
+are stitched by the flow. ``scan_out`` is tied low in the RTL.
+
+Integrated clock gates (``sg13g2_slgcp_1`` behind ``dm_clock_gate``, test
+enable from ``scan_en``) stop the horizontal array and the gray stage whenever
+their stage holds no valid data, so they are off in blanking. The vertical
+stage is gated by its own busy signal, because the prefetch runs in the
+blanking. The window registers load only on their shift enable. The SRAMs are
+not in scan. Their BIST inputs are tied off and ``A_DLY`` is tied to 1.
+
+Size
+----
+
+The plan estimates 33,000 cells, about two thirds of them in the multiplier
+arrays: 18,000 in the horizontal array, 5,000 in the vertical stage, 4,000 in
+the gray stage and the rest in registers, loader, timing and register file.
+The horizontal array has 2 x ``PLANES`` x 4 = 40 products of 12 x 13 bits,
+the vertical stage 4 x ``PLANES`` = 20 products of 12 x 8 bits and the gray
+stage 6 products of 10 x 16 bits and 6 of 12 x 11 bits.
