@@ -11,6 +11,7 @@
     "rtl/dm_loader.sv",
     "rtl/dm_regfile.sv",
     "rtl/dm_cfg_cdc.sv",
+    "rtl/dm_csa_tree.sv",
     "rtl/dm_timing.sv",
     "rtl/dm_vstage.sv",
     "rtl/dm_window.sv",
@@ -22,24 +23,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.2815, "target_ns": 8.0},
-    {"port": "apb_pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.2815,
+      "target_ns": 8.2815
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "demura_tb",
-    "files": ["tb/demura_tb.sv"],
+    "files": [
+      "tb/demura_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/demura_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/demura_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/demura_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

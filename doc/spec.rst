@@ -222,9 +222,13 @@ table is sent row by row, column 0 to 320 within a row, 58,101 words in all.
 ``knot_ready`` comes from a register and never depends on ``knot_valid`` in
 the same cycle. It is low in reset, while the shadow ``enable`` is 0, before
 the first VSYNC after reset, after row 180 is complete until the next VSYNC,
-and while the bank of the row being filled is not free. It may stay high for
-one cycle after one of these conditions starts, and a word accepted in that
-cycle is kept and written.
+in the cycle after each restart edge, while the bank of the row being filled
+is not free, and while the loader's two-word write queue is full (only when a
+bank being filled is also read). The loader decides ``knot_ready`` at each
+edge from its state after that edge, so it falls at the very edge that accepts
+the last word it can take, and no accepted word is ever lost. The interval
+used for bank freedom is the one before the edge, so a bank freed by an
+interval update shows in ``knot_ready`` one cycle later.
 
 Table restart
 ~~~~~~~~~~~~~
@@ -234,9 +238,13 @@ the edge after the one at which ``pix_in_vsync`` is first sampled high (edge
 ``n + 1`` for VSYNC first sampled at edge ``n``). From then on the loader
 discards words until one with ``knot_first``, which is taken as row 0,
 column 0. A marked word accepted at edge ``n + 1`` starts the new table and is
-kept. A marked word at any other position restarts the count at row 0
-(that word is row 0, column 0) and sets the sticky status bit
-``knot_misaligned``. The restart also marks every bank empty.
+kept. A marked word at any other position restarts the table as well: that
+word is row 0, column 0, every bank is marked empty, and the sticky status bit
+``knot_misaligned`` is set. The line in progress keeps reading the banks that
+its prefetch found valid, so where the new rows overwrite them its pixels may
+take either table's knots for the rest of that line. From the next prefetch
+on, the rows of the old table read as missing. The VSYNC restart also marks
+every bank empty.
 
 The chip's flash loader must restart its table at VSYNC and must not offer its
 marked word before edge ``n + 1``. We recommend that it waits four clocks after
@@ -260,8 +268,9 @@ its position in the window.
 
 The interval ``j`` is that of the line whose prefetch was started last. It
 changes at the HSYNC leading edge that starts a prefetch, not at DE. At the
-VSYNC leading edge it is set to 0, so rows 0 to 3 can be loaded in the
-vertical blanking and row 4 from the prefetch of line 8 on.
+VSYNC leading edge it is set to 0. Every bank is empty after the restart, so
+rows 0 to 4 can be loaded in the vertical blanking, and row 5 once row 0 is no
+longer needed, from the prefetch of line 16 on.
 
 Each bank wrapper gives reads priority. A write that meets a read of the same
 bank waits in a one-word holding register and is written in the next cycle
@@ -320,7 +329,8 @@ the last accepted commit. The shadows load from the holding register at the
 next VSYNC leading edge, and the last commit accepted before a VSYNC wins.
 
 ``commit_pending`` is high from the commit write until the acknowledge has
-returned to idle, about 6 ``apb_pclk`` and 8 ``clk`` cycles. While it is high
+returned to idle, at most 8 ``apb_pclk`` and 10 ``clk`` cycles. It is also
+high while the APB side answers a reload request. While it is high
 a write to CTRL, LEVEL or GAP is refused with PSLVERR and changes nothing.
 A commit accepted by the ``clk`` side at least 4 ``clk`` cycles before the
 edge that restarts the frame takes effect in that frame.
@@ -341,15 +351,15 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer of its own domain. In ``test_mode`` the synchronizers are
 bypassed, so the tester controls the flip-flops' resets directly.
 
-==============  ================================  ================================
-reset           clears                            keeps
-==============  ================================  ================================
-``rst_n``       datapath, loader, bank tags,      APB registers, committed set
-                staging, holding and shadow
-                registers, sticky status
-``apb_presetn`` APB registers, committed set,     shadow and holding registers,
-                APB side of every handshake       table, sticky status
-==============  ================================  ================================
+================  ================================  ================================
+reset             clears                            keeps
+================  ================================  ================================
+``rst_n``         datapath, loader, bank tags,      APB registers, committed set
+                  staging, holding and shadow
+                  registers, sticky status
+``apb_presetn``   APB registers, committed set,     shadow and holding registers,
+                  APB side of every handshake       table, sticky status
+================  ================================  ================================
 
 While ``rst_n`` is low ``knot_ready`` is low and every pixel output is 0.
 While ``apb_presetn`` is low ``apb_pready`` is low. When ``rst_n`` ends, the
@@ -367,7 +377,8 @@ reset                   minimum low time
 
 An access may start in the first cycle after a reset ends: the first APB setup
 phase on the first ``apb_pclk`` edge after the synchronized release, and the
-first knot word or pixel in the first ``clk`` cycle after it.
+first pixel in the first ``clk`` cycle after it. ``knot_ready`` stays low
+until the first VSYNC leading edge after the release.
 
 Test and clock gating
 ---------------------

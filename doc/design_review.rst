@@ -1,0 +1,200 @@
+Design review
+=============
+
+Before design work started, the plan of the block (architecture, floorplan,
+clocking and power) went to reviewers who had no part in it. They had only
+the statement of work and the plan. Each of them hunted one kind of failure
+across the whole design: ordinary operation, limits, errors and mode changes,
+and the budgets. They worked concrete cases through the plan, recomputed its
+budgets, and reported only faults that they could show with a failing case.
+Each finding was checked against the plan and the kit's files, and the plan
+was changed as the table says (rows R1 to R12).
+
+Five more cases on the restart, late-row, reload and commit rules were raised
+later against the plan as first fixed, and all five held. The specification
+now decides each of them (rows S1 to S5).
+
+The last column names the run that covers the row. ``+test=NAME`` is a run of
+the top-level testbench. The results are in the run records, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - After VSYNC the loader fills rows 0 to 2 into banks 0 to 2 while the
+       prefetch at each blanking HSYNC reads the same banks. A single-port
+       macro then sees a read and a write in one cycle, and a dropped write
+       leaves row 180 of the last frame in row 0. Taken literally, the ready
+       rule never let rows 0 to 2 load at all.
+     - A bank is free according to the row it holds. No bank whose row is
+       incomplete is read. Reads have priority, and a write that meets one
+       waits in a one-word holding register.
+     - ``+test=vblank_load``, which loads through the whole vertical
+       blanking at the slowest legal rate, and the bank assertion that no
+       macro sees a read and a write in one cycle
+   * - R2
+     - moderate
+     - The last words of row ``j + 3`` arrive between HSYNC and DE of line
+       ``8j + 8`` while the prefetch already reads that bank. Counted at DE,
+       the deadline leaves ``refill_late`` at 0 although stale knots were
+       used.
+     - The interval, the deadline and the late check all change at the
+       HSYNC leading edge that starts the prefetch.
+     - ``+test=late_row``
+   * - R3
+     - moderate
+     - Gating the vertical stage off in blanking also stops the prefetch,
+       which runs in blanking, so each line starts with the last columns of
+       the line before.
+     - The vertical stage is gated by its own busy signal, and only the
+       horizontal array and the gray stage stop in blanking.
+     - ``+test=workload`` against the model from the first pair of each
+       line, and the power run on the final netlist showing the gates closed
+       in blanking
+   * - R4
+     - serious
+     - A reset of ``clk`` alone sets the shadows to ``enable`` 0 and
+       ``bypass`` 1 while CTRL still reads ``enable`` 1, so correction stays
+       off until software happens to commit.
+     - When ``rst_n`` ends, the ``clk`` side asks for a reload, which the APB
+       side runs as a commit.
+     - ``+test=clk_reset``, with ``rst_n`` at its minimum length in
+       mid-frame and in each cycle of the commit handshake
+   * - R5
+     - serious
+     - A restart by timing alone takes a stale word of a slow or flushing
+       loader as row 0, column 0, and all later knots land in the wrong
+       place without any report.
+     - ``knot_first`` marks row 0, column 0. After VSYNC words are discarded
+       until a marked one, and a mark elsewhere restarts at row 0 and sets
+       ``knot_misaligned``.
+     - ``+test=knot_first`` (stale words, a mark in mid-table), and
+       ``+test=narrow_frame`` for frames shorter than 1440 lines
+   * - R6
+     - serious
+     - ``apb_presetn`` falls one ``clk`` cycle before the VSYNC that takes a
+       commit. The APB registers clear while the ``clk`` side still sees the
+       request, so the shadows load cleared or mixed values.
+     - The ``clk`` side copies when the synchronized request rises and keeps
+       the copy only if the request stays high. The shadows load from the
+       kept copy at VSYNC.
+     - ``+test=apb_reset``, which moves ``apb_presetn`` through every cycle
+       around the copy and expects the old or the new configuration, never a
+       mix
+   * - R7
+     - moderate
+     - With no VSYNC (source in standby) a commit never completes, and all
+       later configuration writes, ``enable`` 0 included, get PSLVERR until
+       an APB reset.
+     - The handshake completes into the holding register within a few
+       clocks, and the last commit before a VSYNC wins.
+     - ``+test=commit_no_vsync``, two commits without VSYNC and then one
+       VSYNC, expecting the second configuration
+   * - R8
+     - moderate
+     - A loader that starts 40 lines late in the first enabled frame leaves
+       banks 0 to 2 with their power-up contents, so the frame gets random
+       offsets and X reaches ``pix_out_data``.
+     - A bank not completely written since reset reads as zero offsets, and
+       missing rows at the first active line set ``refill_late``.
+     - ``+test=late_start``, and the four-state simulation with no unknown
+       output after reset
+   * - R9
+     - serious
+     - One stage did a whole 10 x 16 multiply with its add and saturation,
+       about 7.8 ns of the 8.0 ns at the slow corner, because the kit has no
+       full adder and a single XOR size.
+     - No stage holds a multiply and its carry-propagate add. Products leave
+       a stage in carry-save form.
+     - Placed timing reports in the run records, with the worst path of each
+       pipeline stage at the slow corner
+   * - R10
+     - serious
+     - A netlist mapped and repaired for 8.2815 ns fails at 8.0 ns on all
+       endpoints with under 0.28 ns of slack, about 1,200 of them behind
+       multipliers. At 3 to 6 touched instances each, the ECO would exceed
+       its budget of about 1,450 instances.
+     - The base is synthesized, placed, clocked and repaired against 8.0 ns
+       and signed off at 8.2815 ns from the same SDC.
+     - Each placed and routed base run records slack at both periods and
+       the count of endpoints under 0.28 ns at 8.2815 ns
+   * - R11
+     - serious
+     - A bank is 653.44 um wide, so three banks in one row need 1,960 um of
+       a core about 2,050 um wide, leaving under 13 um of margin.
+     - The macro rows are split by macro, 1,723.5 um in the north row and
+       1,543.7 um in the south row around a 500 um pin gap.
+     - The floorplan check in CI, ``scripts/check_floorplan.py``
+   * - R12
+     - moderate
+     - The SRAM ``VDD!`` pin covers only a 38.8 um strip at the pin edge, so
+       a Metal5 strap pitch above about 38 um, or a poor offset, leaves it
+       unconnected.
+     - A Metal5 VDD strap crosses each macro's pin-edge strip, the array
+       straps are at 35 um or less, and the SRAM supply pins connect by
+       name.
+     - The macros and grid checks of the whole sign-off run. In CI the flow
+       through global placement fails on an unconnected supply, and
+       ``signoff run --early`` runs on the placed database.
+   * - S1
+     - serious
+     - The flash loader offers its marked word in the cycle in which VSYNC
+       is sampled. The restart one clock later empties the banks, and the
+       loader discards words for the rest of the frame. A loader that stays
+       in that phase leaves every later frame uncorrected.
+     - A marked word accepted at the restart edge is kept. The chip must not
+       offer the marked word before that edge, and we recommend that its
+       loader waits four clocks after it sees VSYNC.
+     - ``+test=knot_first``
+   * - S2
+     - moderate
+     - The plan said both that no prefetch starts before its rows are
+       complete and that missing rows read as zero, so a line whose row
+       completes during the line had no defined output.
+     - The prefetch starts at each HSYNC, the complete flags are sampled
+       there once for the line, and a row that is not complete reads as
+       zero for the whole line.
+     - ``+test=late_row``
+   * - S3
+     - serious
+     - The reload after a ``clk`` reset copied the APB registers, and so
+       activated writes that software had made but not yet committed.
+     - The APB side keeps a committed set that only a software commit
+       changes, and the reload sends that set.
+     - ``+test=clk_reset``
+   * - S4
+     - serious
+     - The copy went straight into the holding register, so a copy that an
+       APB reset then dropped had already overwritten an accepted commit
+       waiting for VSYNC.
+     - The copy goes into a staging register of its own and moves to the
+       holding register only once it is kept.
+     - ``+test=apb_reset``
+   * - S5
+     - serious
+     - Reset-tree skew can clear the committed set just before the copy edge
+       ``c`` and the request flop just after it. The synchronized request
+       then still reads high at ``c + 2``, so a check there keeps a cleared
+       copy.
+     - The copy is kept only if the synchronized request is high at
+       ``c + 1``, ``c + 2`` and ``c + 3``.
+     - ``+test=apb_reset`` for the sequence (see below)
+
+RTL simulation has no reset-tree skew, so no bench run can show the failing
+case of S5. It is covered by the structure of the RTL, which keeps the copy
+only after the three checks, and by the crossing check of sign-off, which
+holds each crossing to its listed scheme. The ``+test=apb_reset`` run checks
+only the sequence without skew.
+
+The remaining runs cover normal operation: ``+test=workload`` (sustained
+throughput, and the activity for the power run), ``+test=model`` (frames
+against the reference model), ``+test=resets`` (each reset alone and
+together at its minimum length) and ``+test=apb_regs`` (register map,
+``apb_pstrb`` and PSLVERR).

@@ -1,0 +1,177 @@
+Integration notes
+=================
+
+The demura interpolator (level and top module ``demura``) sits in the
+timing controller between the video input path and the overdrive block. It
+takes two pixels a clock, corrects them with the knot table that the chip's
+flash loader streams in once a frame, and hands them on exactly 10 clocks
+later. It is delivered in two revisions of one layout: the base revision at
+120.75 MHz and the ECO revision ``demura_eco`` at 125 MHz. This note lists
+what the chip must provide. The ports, registers and their rules are in the
+interface document, which this note does not repeat beyond what the chip
+needs.
+
+Clocks
+------
+
+==============  ======================  ====================  ===============
+clock           base revision           ECO revision          shift mode
+==============  ======================  ====================  ===============
+``clk``         8.2815 ns (120.75 MHz)  8.0 ns (125 MHz)      40 ns (25 MHz)
+``apb_pclk``    20 ns (50 MHz)          20 ns (50 MHz)        40 ns (25 MHz)
+==============  ======================  ====================  ===============
+
+``clk`` is the pixel clock divided by 2 (241.5 MHz for the QHD panel). The
+pixel source, the overdrive block and the flash loader must launch and capture
+on this same ``clk``, not on the pixel clock, because the pixel, knot and sync
+ports are all timed against ``clk``. ``apb_pclk`` needs no relation to
+``clk``. All crossings between the two are inside the block, through its own
+synchronizers.
+
+Both clocks enter on the south edge, ``clk`` at the centre, where the
+block's clock tree starts. The constraints assume 240 ps of setup and 50 ps
+of hold uncertainty on each clock, and the port budgets of the interface
+document. The Liberty view gives the insertion delay from the ``clk`` pin to
+the port registers, which the chip's tree must balance against its own
+source and sink registers.
+
+Resets
+------
+
+``rst_n`` (``clk`` domain) and ``apb_presetn`` (``apb_pclk`` domain) are
+active low. Each is asserted asynchronously and released through a
+synchronizer inside the block, so the chip may drive them from any reset
+source without synchronizing them. Both clocks must run during either reset,
+because the minimum lengths count cycles of both:
+
+=================  ==========================================================
+reset              minimum low time
+=================  ==========================================================
+``rst_n``          4 ``clk`` cycles and 3 ``apb_pclk`` cycles
+``apb_presetn``    4 ``apb_pclk`` cycles and 4 ``clk`` cycles
+=================  ==========================================================
+
+Both must be asserted after power-up. Either may then be applied alone. A
+reset of ``clk`` alone restores the last committed configuration without
+software, from the first VSYNC at least 1 us after it ends. A reset of
+``apb_pclk`` alone clears the registers but leaves the correction running as
+it was, so software must write and commit the configuration again. The
+first transfer after a reset, and the port states during it, are given in
+the interface document, section Resets at the ports.
+
+Knot table from the flash loader
+--------------------------------
+
+The table (58,101 words of 48 bits, about 349 kB) is sent in full once a
+frame. The block keeps only five knot rows at a time, so it cannot run from
+an earlier frame's table. The flash loader must meet these requirements:
+
+- Send the words row by row, rows 0 to 180, and within a row columns 0 to
+  320, in the word format of the interface document, section Knot stream.
+- Drive ``knot_first`` high on row 0, column 0 and on no other word.
+- Restart its table at every VSYNC leading edge, whether or not the last
+  table was complete.
+- Offer the marked word no earlier than the block's restart edge, which is
+  one ``clk`` edge after the block first samples ``pix_in_vsync`` high. A
+  marked word accepted earlier is lost with the old table, and that frame
+  then has no table. We recommend that the loader waits four clocks after
+  it sees VSYNC, which also covers a loader that sees VSYNC a few clocks
+  before the block does.
+- Deliver rows 0 to 2 (963 words) between the VSYNC leading edge and the
+  HSYNC leading edge of the first active line, so they load in the vertical
+  blanking.
+- From then on deliver at least 321 words in every 8 lines. Row ``r`` must
+  be complete at the HSYNC leading edge of line ``8 * (r - 2)``. At the base
+  timing of 1360 clocks a line that is 10,880 clocks a row, one word per
+  33.9 clocks on average, or about 3.6 million words (21.4 MB) a second.
+
+``knot_ready`` is a register output and falls without notice when the block's
+banks are full, so the loader must keep each word until it is accepted, and it
+should run ahead of the deadlines. The block puts no other rule on
+``knot_valid``. Words that miss their deadline are still used from the next
+line on. The sticky status bits ``refill_late`` (a row was late) and
+``knot_misaligned`` (a marked word came inside a table) tell software that the
+loader broke one of these rules.
+
+Video source
+------------
+
+The source must keep these minimums, in ``clk`` cycles at the block's pins: 32
+cycles from the HSYNC leading edge to the first DE of the line, 8 from the
+last DE to the next HSYNC leading edge, and 1 of HSYNC high. DE must be high
+for at least 1 cycle, in one run per line. A VSYNC leading edge may come with
+an HSYNC leading edge or anywhere in the horizontal blanking, never between an
+HSYNC leading edge and the end of that line's DE. QHD reduced blanking (56, 24
+and 16 cycles) meets all of them. The syncs and DE are active high.
+
+The overdrive block receives the pair, DE and the syncs 10 clocks after they
+enter, and this latency is fixed.
+
+Supply
+------
+
+The block has one supply, VDD and VSS. The SRAM supplies ``VDD!`` and
+``VDDARRAY!`` are tied to VDD inside, and ``VSS!`` to VSS. The block's supply
+pins are its TopMetal1 straps, which run north to south over the whole core.
+Signals use Metal1 to Metal5, and the block's grid uses Metal5 and
+TopMetal1, so the chip must put nothing on those layers over the block.
+TopMetal2 belongs to the chip.
+
+The chip's TopMetal2 straps must cross the block's TopMetal1 straps east to
+west at a pitch of at most 100 um, with a via at each crossing of like
+nets. The block's static IR drop is held to 3% of the supply on each rail,
+measured from its TopMetal1 pins. The drop of the chip's grid down to those
+pins adds to it, so the chip must budget its own share on top of that 3%.
+
+Hand-off views
+--------------
+
+The Makefile builds the views of each revision from a checkout. None of them
+is kept in the repository.
+
+=========  ==================================================================
+view       contents
+=========  ==================================================================
+GDS        the full layout, with the SRAM macros merged
+LEF        the abstract: outline, pins, TopMetal1 supply pins, obstructions
+           on Metal1 to Metal5
+Liberty    timing model of the block at slow_1p08V_125C and fast_1p32V_m40C
+netlist    gate-level Verilog of the final layout
+SPEF       parasitics extracted from the final layout, at both corners
+SDC        the block's constraints for the ``func`` and ``shift`` modes
+=========  ==================================================================
+
+ECO revision at 125 MHz
+-----------------------
+
+The ECO revision serves a second panel whose longer horizontal blanking
+raises the pixel clock to 250 MHz and ``clk`` to 125 MHz. It is the base
+layout changed only by resizing, adding or moving standard cells, on at most
+4% of the instances. The outline, the pins, the macros, the supply grid and
+the clock tree are those of the base, and each round is proved equivalent
+to the frozen netlist, so the ports, registers and behaviour are the same.
+The chip can exchange the two view sets without changing its floorplan.
+
+The port budgets stay the same shares of the period, which gives 3.6 ns for
+pixel inputs, 3.2 ns for pixel outputs and 4.0 ns for the knot stream. The
+APB budgets do not change. The video and loader rules count clocks and
+lines, so they hold as they are, and a longer line only gives the loader
+more time.
+
+Scan
+----
+
+All flip-flops of the block are scan flip-flops, in 9 chains. Chains 0 to 7
+(``scan_in[7:0]``, ``scan_out[7:0]``) are in the ``clk`` domain and chain 8
+in the ``apb_pclk`` domain, so no chain crosses domains. Shift runs with
+``scan_en`` and ``test_mode`` at 1 and both clocks at 25 MHz. In functional
+operation both must be tied to 0.
+
+``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and
+``apb_presetn`` drive the flip-flops' resets directly and the tester must
+hold them high while it shifts. The clock gates take their test enable from
+``scan_en``, so gated flip-flops shift too. Only the shift mode is timed for
+test, so capture cycles should run at the shift rate.
+
+The ten SRAM macros are not in scan. Their BIST inputs are tied off inside
+the block, so the block gives the chip no test access to them.

@@ -1,0 +1,591 @@
+Demura interpolator interface
+=============================
+
+The block takes a pair of 30-bit RGB pixels each ``clk`` cycle, adds an
+offset interpolated from the knot table, and returns the pair exactly 10
+clocks later with DE and the syncs delayed alike. The knot table arrives once a
+frame on a valid/ready stream from the chip's flash loader, and software sets
+the gray levels and the mode through an APB4 slave on its own clock. This
+document gives everything that can be seen at the ports and registers. The
+arithmetic is in the specification, section Arithmetic.
+
+Edges are rising edges of ``clk`` unless an APB edge is named. A signal
+*sampled at edge n* has its value just before edge ``n``. ``PLANES`` is 5 in
+this revision.
+
+Ports
+-----
+
+A budget is the external delay that the constraints assume at the port, as a
+share of the period of the port's clock. Inputs are timed as driven by
+``sg13g2_buf_4`` and outputs with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 14 12 38
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south, centre
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south, centre
+     - none (synchronized inside)
+   * - ``pix_in_data``
+     - in
+     - 60
+     - ``clk``
+     - west
+     - input 45% (3.73 ns base, 3.6 ns ECO)
+   * - ``pix_in_de``, ``pix_in_hsync``, ``pix_in_vsync``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - input 45%
+   * - ``pix_out_data``
+     - out
+     - 60
+     - ``clk``
+     - east
+     - output 40% (3.31 ns base, 3.2 ns ECO)
+   * - ``pix_out_de``, ``pix_out_hsync``, ``pix_out_vsync``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - output 40%
+   * - ``knot_valid``, ``knot_first``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - input 50% (4.14 ns base, 4.0 ns ECO)
+   * - ``knot_data``
+     - in
+     - 48
+     - ``clk``
+     - south
+     - input 50%
+   * - ``knot_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - output 50%
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - south
+     -
+   * - ``apb_presetn``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - none (synchronized inside)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_pclk``
+     - south
+     - input 10 ns of 20 ns
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_pclk``
+     - south
+     - input 10 ns
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     - south
+     - input 10 ns
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``apb_pclk``
+     - south
+     - input 10 ns
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``apb_pclk``
+     - south
+     - input 10 ns (ignored)
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_pclk``
+     - south
+     - output 10 ns
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_pclk``
+     - south
+     - output 10 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static in each mode
+     - south
+     -
+   * - ``scan_in``
+     - in
+     - 9
+     - ``clk`` (bits 0 to 7), ``apb_pclk`` (bit 8)
+     - south
+     - input 40% of 40 ns in shift
+   * - ``scan_out``
+     - out
+     - 9
+     - as ``scan_in``
+     - south
+     - output 40% of 40 ns in shift
+
+``clk`` runs at 8.2815 ns (120.75 MHz) in the base revision and 8.0 ns
+(125 MHz) in the ECO revision. ``apb_pclk`` runs at 20 ns (50 MHz) and has
+no relation to ``clk``. In the shift mode both run at 40 ns. All outputs
+come straight from registers, and no output depends on an input in the same
+cycle.
+
+Pixel format
+------------
+
+Pair ``q`` of a line carries pixel ``x = 2q`` in ``pix_in_data[29:0]`` and
+pixel ``x = 2q + 1`` in ``pix_in_data[59:30]``. Within each pixel R is in
+bits [29:20], G in [19:10] and B in [9:0], 10 bits each. ``pix_out_data``
+has the same layout. DE, HSYNC and VSYNC are active high at both sides.
+
+Video timing
+------------
+
+The block counts the pairs with DE high since the last HSYNC leading edge,
+and the lines with DE high since the last VSYNC leading edge. A line without
+DE does not count. The source must keep these minimums, counted in ``clk``
+cycles at the block's pins:
+
+==================================================  ========  ============
+rule                                                minimum   QHD reduced
+                                                              blanking
+==================================================  ========  ============
+HSYNC leading edge to the first DE of the line      32        56
+last DE of a line to the next HSYNC leading edge    8         24
+HSYNC high                                          1         16
+DE high in a line, in one run                       1         1280
+==================================================  ========  ============
+
+A VSYNC leading edge may come in the same cycle as an HSYNC leading edge or
+anywhere in the horizontal blanking, never between an HSYNC leading edge and
+the end of that line's DE. A leading edge is a cycle in which the sync is
+sampled high after being sampled low. Lines may be shorter than 1280 pairs
+and frames may have fewer than 1440 active lines. Pairs beyond 1280 and lines
+beyond 1440 are corrected with the edge knots.
+
+Pixel latency and pass-through
+------------------------------
+
+The pair sampled at edge ``n`` is driven on ``pix_out_*`` from edge ``n + 9``
+on, so the next block samples it at edge ``n + 10``. DE, HSYNC and VSYNC
+take the same 10 clocks, whatever the mode.
+
+Correction is active in a frame when the shadow ``enable`` is 1, the shadow
+``bypass`` is 0 and the block is primed (it has seen a VSYNC leading edge
+since ``rst_n``). Otherwise, and on pairs with DE low, ``pix_out_data``
+equals ``pix_in_data`` of 10 clocks before. A line whose four knot rows are
+all missing gets zero offsets, so its pixels also leave unchanged.
+
+Knot stream
+-----------
+
+A word is accepted at each edge at which ``knot_valid`` and ``knot_ready``
+are both sampled high. The block puts no rule on ``knot_valid``, which may
+fall without a transfer. Each word holds one knot with all its planes:
+
+===========  ===================================================
+bits         content
+===========  ===================================================
+[7:0]        plane 0, signed, in quarter codes of the 10-bit scale
+[15:8]       plane 1
+[23:16]      plane 2
+[31:24]      plane 3
+[39:32]      plane 4
+[47:40]      spare byte (plane 5 when ``PLANES`` is 6)
+===========  ===================================================
+
+The table is sent row by row, rows 0 to 180, and within a row columns 0 to
+320, 58,101 words in all. ``knot_first`` is high on row 0, column 0 and on no
+other word.
+
+Ready rules
+~~~~~~~~~~~
+
+``knot_ready`` comes from a register. It is low:
+
+- while ``rst_n`` is low, and after reset until the first VSYNC leading edge,
+- while the shadow ``enable`` is 0,
+- from the word that completes row 180 until the next frame restart,
+- while the bank of the row being filled is not free,
+- for a cycle or two while a knot write waits behind a read of its bank.
+
+Row ``r`` goes to bank ``r mod 5``. The bank is free when it holds no row of
+the current table, or when the row that it holds is below ``j - 1``, where
+``j`` is the interval (``y >> 3``) of the line whose prefetch started last.
+``j`` changes at the HSYNC leading edge that starts a prefetch and is 0 after
+each restart. The loader sees the end of a row and of the table coming, so no
+word is accepted into a bank that is not free and no word follows row 180.
+A word accepted at the restart edge was offered under the old frame's
+``enable``. It follows the restart rules below, and when the new shadow
+``enable`` is 0 it has no effect at the ports, since correction is off.
+
+Frame restart and the marked word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every VSYNC leading edge restarts the table. If ``pix_in_vsync`` is first
+sampled high at edge ``n``, the restart takes effect at edge ``n + 1``. It
+marks all banks empty, and from then on the loader discards words until one
+with ``knot_first``, which becomes row 0, column 0.
+
+- A marked word accepted at edge ``n + 1`` starts the new table and is kept.
+- A word accepted at edge ``n`` or earlier belongs to the old table and is
+  lost with it.
+- A marked word accepted anywhere else inside a table restarts the count at
+  row 0 (that word is row 0, column 0), marks all banks empty as a restart
+  does, and sets ``knot_misaligned``. A marked word while the loader is
+  still discarding is the normal start and sets nothing.
+
+The flash loader must therefore restart its table at VSYNC and must not offer
+its marked word before edge ``n + 1``.
+
+Row deadlines and late rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prefetch of each line starts at its HSYNC leading edge. If
+``pix_in_hsync`` is first sampled high at edge ``h``, a row is valid for the
+line when its bank holds that row and the row's last word was accepted at or
+before edge ``h``. The decision holds for the whole line. Line ``y``, with
+``j = y >> 3``, uses rows ``clamp(j - 1 + t, 0, 180)`` for ``t`` = 0 to 3, so
+row ``r`` must be complete at the HSYNC that starts line ``8 * max(r - 2, 0)``.
+Rows 0 to 2 must therefore be complete at the HSYNC of the first active line,
+and from then on one row is due every 8 lines (321 words in 10,880 clocks at
+the base timing).
+
+A row that is not valid contributes zero knots for the whole line, at the
+start of a frame and in mid-frame alike. If any of the four rows is not
+valid and the line has DE, ``refill_late`` is set at the line's first DE,
+provided the shadow ``enable`` is 1 and the block is primed (``bypass``
+either way). Late words are still written, and a row completed during a
+line is used from the next line's prefetch on.
+
+Registers
+---------
+
+The slave decodes ``apb_paddr[11:2]`` as the address of a 32-bit word, and
+``apb_paddr[1:0]`` are ignored. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 18 10 8 28
+
+   * - offset
+     - register
+     - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - CTRL
+     - [0]
+     - ``enable``
+     - RW
+     - 0
+     - correction and loader on
+   * -
+     -
+     - [1]
+     - ``bypass``
+     - RW
+     - 1
+     - pixels unchanged, table keeps loading
+   * -
+     -
+     - [2]
+     - ``commit``
+     - W, reads 0
+     - 0
+     - writing 1 commits the working registers, with the ``enable`` and
+       ``bypass`` of the same write
+   * - 0x004
+     - STATUS
+     - [0]
+     - ``refill_late``
+     - W1C
+     - 0
+     - a line had a row that was not valid
+   * -
+     -
+     - [1]
+     - ``knot_misaligned``
+     - W1C
+     - 0
+     - a marked word came inside a table
+   * -
+     -
+     - [2]
+     - ``commit_pending``
+     - RO
+     - 0
+     - a commit or reload handshake is running
+   * -
+     -
+     - [3]
+     - ``primed``
+     - RO
+     - 0
+     - a VSYNC leading edge was seen since ``rst_n``
+   * - 0x010 + 4k
+     - LEVELk, k = 0 to ``PLANES`` - 1
+     - [9:0]
+     - level
+     - RW
+     - 0
+     - gray level of plane k
+   * - 0x030 + 4k
+     - GAPk, k = 0 to ``PLANES`` - 2
+     - [15:0]
+     - gap
+     - RW
+     - 0
+     - ``round(32768 / (L[k+1] - L[k]))``, unit 2^-15
+   * - other
+     -
+     -
+     -
+     -
+     -
+     - reads 0, writes ignored
+
+With five planes LEVEL0 to LEVEL4 sit at 0x010 to 0x020 and GAP0 to GAP3 at
+0x030 to 0x03C. CTRL, LEVEL and GAP read back the working registers, not the
+configuration in force. Software must write the levels in ascending order,
+since the hardware does not check it.
+
+Transfers
+~~~~~~~~~
+
+Transfers have zero wait states. ``apb_pready`` is high in the access
+phase of each transfer and low at all other times. ``apb_pready``,
+``apb_prdata`` and ``apb_pslverr`` come from registers loaded at the end of
+the setup phase, and ``apb_prdata`` carries data only in the access phase of
+a read. A write takes effect at the edge that ends its access phase, so the
+next transfer reads the new value. ``apb_pprot`` is ignored.
+
+``apb_pstrb`` selects the byte lanes that a write changes, and a lane whose
+strobe is 0 keeps its bits. ``commit`` and both clear bits are in lane 0, so
+a write with ``apb_pstrb[0]`` at 0 neither commits nor clears. Reads ignore
+``apb_pstrb``.
+
+``apb_pslverr`` is 1 in two cases only, and a refused write changes
+nothing:
+
+- a write to CTRL, LEVELk or GAPk while ``commit_pending`` is 1, whatever
+  its strobes,
+- a write to STATUS while the previous clear is still in flight.
+
+All other transfers, to unused addresses too, end with ``apb_pslverr``
+at 0.
+
+Configuration as seen from software
+-----------------------------------
+
+The configuration passes through four sets of registers. The working
+registers are what software writes. A commit copies them into the committed
+set, which changes only on a software commit. The ``clk`` side copies the
+committed set into its holding register and loads the shadows that the
+datapath uses from it at the next frame restart. The last commit accepted
+before a restart wins, and ``enable``, ``bypass``, the levels and the gaps
+change only at frame starts.
+
+A commit goes like this:
+
+1. Write LEVELk and GAPk.
+2. Write CTRL with ``commit`` set, and ``enable`` and ``bypass`` as wanted.
+3. Poll STATUS until ``commit_pending`` is 0. It is 1 from the end of the
+   commit write for at most 10 ``clk`` plus 8 ``apb_pclk`` cycles (about
+   243 ns at the base clocks). Writes to CTRL, LEVEL and GAP get PSLVERR
+   meanwhile.
+4. The new configuration is used from the next frame restart on.
+
+A commit whose write ends at least 7 ``clk`` cycles before the edge at which
+``pix_in_vsync`` is first sampled high takes effect in that frame. One whose
+write ends less than 3 ``clk`` cycles before that edge, or later, takes
+effect in the next frame. Between the two, either frame is possible.
+
+Status bits
+~~~~~~~~~~~
+
+``refill_late`` and ``knot_misaligned`` are sticky bits kept in the ``clk``
+domain, and ``primed`` is kept there as well. All three reach STATUS through
+two-flop synchronizers, so a change is seen by any read whose setup phase
+ends at least 4 ``apb_pclk`` cycles after it. Writing 1 to a sticky bit sends
+a clear to the ``clk`` side through a handshake of its own, which is in
+flight for at most 10 ``clk`` plus 8 ``apb_pclk`` cycles. Once it has
+completed, the bit reads 0 unless a new event has set it again.
+``commit_pending`` and ``primed`` ignore writes.
+
+Reload after a ``clk`` reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``rst_n`` ends, the ``clk`` side asks the APB side for a reload, and
+the APB side runs the commit handshake again with the committed set.
+``commit_pending`` reads 1 while it runs, and writes to CTRL, LEVEL and GAP
+get PSLVERR as during a software commit. Working registers that were written
+but not committed stay out of it. A VSYNC leading edge that comes at least
+1 us after ``rst_n`` rises loads the last committed configuration, and
+correction resumes in that frame once its rows load.
+
+Resets at the ports
+-------------------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. In ``test_mode`` the synchronizers are
+bypassed. Both clocks must run during either reset.
+
+=================  ==========================================================
+reset              minimum low time
+=================  ==========================================================
+``rst_n``          4 ``clk`` cycles and 3 ``apb_pclk`` cycles
+``apb_presetn``    4 ``apb_pclk`` cycles and 4 ``clk`` cycles
+=================  ==========================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - ports
+     - ``rst_n`` low
+     - ``apb_presetn`` low
+   * - ``pix_out_*``
+     - all 0
+     - unaffected, correction goes on with the shadows
+   * - ``knot_ready``
+     - 0
+     - unaffected
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - unaffected, but a commit or clear stays in flight until ``rst_n``
+       has ended
+     - all 0
+   * - state cleared
+     - datapath, loader, bank tags, staging, holding and shadow registers,
+       sticky status, ``primed``
+     - working registers, committed set, APB side of every handshake
+
+The release takes effect at the second ``clk`` (or ``apb_pclk``) edge after
+the reset input rises, or the third when the input rises too close to an
+edge. The first pair, or the first APB setup phase, is taken when sampled at
+the next edge after that. Pairs sampled earlier are dropped, and an APB
+transfer must not start earlier. Until
+the first pair sampled after the release reaches the outputs, all
+``pix_out_*`` stay 0. ``knot_ready`` stays low until the first VSYNC leading
+edge. A ``pix_in_vsync`` that is already high when the release takes effect
+counts as a leading edge.
+
+After ``apb_presetn`` alone the registers read their reset values while the
+datapath keeps the configuration that was in force, and the sticky bits keep
+their state. Software must write and commit the configuration again.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - knot word written to a bank that is being read in the same cycle
+     - The read goes first, and the word waits in the bank's holding
+       register. No word is lost and the pixels do not change. At most
+       ``knot_ready`` falls for a cycle or two, which the accept rule
+       covers.
+   * - marked word and VSYNC (first sampled at edge ``n``)
+     - Accepted at ``n + 1``, the word starts the new table. Accepted at
+       ``n`` or earlier, it is lost with the old table (inside a table it
+       also sets ``knot_misaligned``), and the loader then discards words
+       until the next marked word, so that frame has no table.
+   * - VSYNC and HSYNC leading edges in one cycle
+     - The restart comes first, so that HSYNC starts the prefetch of line 0
+       and finds all banks empty.
+   * - last word of a row and the HSYNC leading edge (first sampled at
+       edge ``h``)
+     - Accepted at ``h`` or earlier, the row is valid for the line. Accepted
+       later, it is used from the next line on.
+   * - commit accepted by the ``clk`` side at the restart edge itself
+     - The restart loads only a commit that was kept before it, and the new
+       commit takes effect at the next restart. No commit is lost.
+   * - two commits between restarts
+     - The second wins.
+   * - configuration write while ``commit_pending`` is 1
+     - PSLVERR, nothing changes, including a second commit.
+   * - ``apb_presetn`` during a commit handshake
+     - Either the new configuration or the last one accepted before it takes
+       effect at the next restart, never a mix. Which one is free.
+   * - ``rst_n`` during a commit handshake
+     - The commit completes after ``rst_n`` ends and also serves as the
+       reload. The committed set is in force from the first VSYNC at least
+       1 us after ``rst_n`` rises.
+   * - ``rst_n`` ends while ``apb_presetn`` is low
+     - The reload is served after ``apb_presetn`` ends, with the reset
+       committed set, so the shadows stay at their reset values.
+   * - clear of a sticky bit and a new event for it in one ``clk`` cycle
+     - The event wins, and the bit stays set.
+   * - STATUS write while a clear is in flight
+     - PSLVERR, nothing changes.
+   * - ``apb_presetn`` while a clear is in flight
+     - The clear may or may not take effect. Which one is free.
+   * - STATUS read while a bit changes
+     - The read returns the old or the new value. Which one is free.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - from, to
+     - figure
+   * - pair sampled, same pair sampled by the next block
+     - exactly 10 ``clk``
+   * - VSYNC first sampled, restart
+     - exactly 1 ``clk``
+   * - restart, first word accepted (shadow ``enable`` 1)
+     - at most 2 ``clk``
+   * - first DE of a late line sampled, ``refill_late`` set
+     - at most 2 ``clk``
+   * - marked word accepted inside a table, ``knot_misaligned`` set
+     - at most 2 ``clk``
+   * - change of a ``clk`` domain status bit, seen by a STATUS read
+     - at most 4 ``apb_pclk``
+   * - commit write, ``commit_pending`` back to 0
+     - at most 10 ``clk`` and 8 ``apb_pclk``
+   * - STATUS clear write, clear complete
+     - at most 10 ``clk`` and 8 ``apb_pclk``
+   * - ``rst_n`` rises, first VSYNC that loads the last committed
+       configuration
+     - 1 us or later
