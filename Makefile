@@ -1,0 +1,90 @@
+# Demura block: synthesis, physical stages, sign-off and CI
+include flow/config.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+STAMP := python3 scripts/stamp.py
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+YOSYS := TMPDIR=/tmp yosys
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+SIGNOFF := signoff run signoff/demura.toml -j $(THREADS)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+# OpenSTA only warns about a constraint that matches nothing, so such a line in a log stops make
+SDC_UNMATCHED := WARNING STA-[0-9]+\] .*(not found|no valid objects)
+check_sdc = ! grep -E -H '$(SDC_UNMATCHED)' $(1)
+
+# A stage's stamp is rewritten only when the contents of its input files or its settings change, and the stage
+# depends on the stamp alone: $(eval $(call stamp_rule,STAGE,FILES,SETTINGS)) gives the rule for $(STAMPS)/STAGE
+define stamp_rule
+$(STAMPS)/$(1): $(2) FORCE
+	@$$(STAMP) $$@ $(2) -- $(3)
+endef
+
+.PHONY: all synth breakdown place early bench ci ci-bench ci-place ci-early ci-floorplan clean FORCE
+all: place
+
+# Synthesis
+SYNTH_SETTINGS := PERIOD=$(PERIOD) STDCELL_SLOW_LIB=$(STDCELL_SLOW_LIB) SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" \
+  SYNTH_ARGS="$(SYNTH_ARGS)" ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) \
+  BUFFER_CELLS="$(BUFFER_CELLS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)"
+$(eval $(call stamp_rule,synth,$(DESIGN_JSON) $(RTL) flow/synth.tcl $(ABC_SCRIPT),$(SYNTH_SETTINGS)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -h -E 'cells|Chip area' $(SYNTH_REPORTS)/synth_count.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Cells by module, from a separate hierarchical run
+$(SYNTH_REPORTS)/breakdown.txt: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	SYNTH_BREAKDOWN=$@ $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_breakdown.log 2>&1
+
+breakdown: $(SYNTH_REPORTS)/breakdown.txt
+
+# Floorplan, power grid and placement
+include flow/stages.mk
+
+place: $(BUILD)/4_place.odb
+	$(call check_sdc,/dev/null $(wildcard $(LOGS)/*.log))
+
+# Sign-off
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff_bench
+
+early: $(BUILD)/4_place.odb
+	$(SIGNOFF) --early $< --out build/signoff_early
+
+# CI: each step runs even when an earlier one failed, and its result is a line of ci.txt
+CI_STEPS := bench place early floorplan
+ci:
+	@mkdir -p $(BUILD); : > $(BUILD)/ci.txt
+	@for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step; then result=passed; else result=failed; fi; \
+	  echo "$$step $$result" | tee -a $(BUILD)/ci.txt; \
+	done
+	@! grep -q failed $(BUILD)/ci.txt
+
+ci-bench: bench
+ci-place: place
+
+# These judge what ci-place left and build nothing themselves
+ci-early:
+	test -f $(BUILD)/4_place.odb
+	$(SIGNOFF) --early $(BUILD)/4_place.odb --out build/signoff_early
+
+ci-floorplan:
+	test -f $(BUILD)/4_place.odb
+	python3 scripts/check_floorplan.py
+
+clean:
+	rm -rf $(BUILD) build/signoff_bench build/signoff_early
+
+FORCE:
