@@ -6,6 +6,9 @@ export DESIGN_JSON ?= design.json
 export BUILD ?= build/$(DESIGN)
 export THREADS ?= 4
 
+# Empty keeps the RTL's PLANES; the size study sets 4 or 6
+export PLANES ?=
+
 # The flow runs at the ECO period; sign-off of the base revision reads the same SDC at 8.2815 ns
 export PERIOD ?= 8.0
 

@@ -38,6 +38,54 @@ set density [expr {ceil(100 * ($cell_utilization + 0.10)) / 100.0}]
 puts [format "free area %.0f um2, cells %.0f um2, utilization %.3f, target density %.2f" \
   [expr {$free_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] $cell_utilization $density]
 
+# Capture registers at the macro read pins
+# The read data leave the macro about 6.8 ns after the clock at the slow
+# corner, so each capture flop is put straight beyond the pin-edge keep-out,
+# under its A_DOUT pin, and held there through global placement. Flops of
+# neighbouring pins are staggered over three rows, since the pins stand closer
+# than a flop's width.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set keep_out_depth [expr {20 * $dbu}]
+set capture_flops {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {$flop ne $inst && [$load isInputSignal] && [[$flop getMaster] isSequential]} {
+        lappend loads [list $pin_x $flop]
+      }
+    }
+  }
+  set index 0
+  foreach load [lsort -integer -index 0 $loads] {
+    lassign $load pin_x flop
+    set width [[$flop getMaster] getWidth]
+    set x [expr {(($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
+    set stagger [expr {$index % 3}]
+    if {[$inst getOrient] eq "R0"} {
+      set y [expr {[$box yMin] - $keep_out_depth - ($stagger + 1) * $row_height}]
+      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $keep_out_depth + $stagger * $row_height}]
+      set y [expr {[$core yMin] + (($y - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+    }
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    lappend capture_flops $flop
+    incr index
+  }
+}
+puts "capture flops placed at the macro read pins: [llength $capture_flops]"
+
 # Global placement
 # Timing-driven mode stays off: with scan flops it is known to break on this kit.
 global_placement -routability_driven -density $density -pad_left 1 -pad_right 1
@@ -49,6 +97,11 @@ foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage
   }
+}
+
+# The capture flops rejoin legalization from where they stand
+foreach flop $capture_flops {
+  $flop setPlacementStatus PLACED
 }
 
 # Scan chains by location
@@ -156,6 +209,7 @@ puts $channel [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro
 puts $channel "instances [llength [$block getInsts]]"
 
 # Slack at the ECO period the flow runs at, then at the base period
+source [file dirname [info script]]/report_stages.tcl
 foreach period {8.0 8.2815} {
   set ::env(PERIOD) $period
   read_sdc $::env(SDC_FUNC)
@@ -163,6 +217,7 @@ foreach period {8.0 8.2815} {
   puts $channel [format "tns_%s_ns %.3f" $period [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
     > $report_dir/place_checks_$period.txt
+  report_register_groups $report_dir/place_stages_$period.txt
 }
 report_checks -path_delay max -slack_max 0.28 -group_path_count 100000 -endpoint_path_count 1 \
   -format end > $report_dir/place_ecoendpoints_8.2815.txt

@@ -19,7 +19,12 @@ foreach lib $::env(SRAM_SLOW_LIBS) {
 }
 
 # Sources in the order of design.json
-read_slang --top $top --keep-hierarchy --ignore-assertions {*}[dict get $design files]
+# PLANES, when set, overrides the top's parameter for the size study only
+set parameters {}
+if {[info exists ::env(PLANES)] && $::env(PLANES) ne ""} {
+  lappend parameters -G PLANES=$::env(PLANES)
+}
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$parameters {*}[dict get $design files]
 hierarchy -check -top $top
 
 # yosys-slang leaves init attributes on registers, which the kit's flops can't hold

@@ -1,0 +1,7 @@
+run,stage,core_um,period_ns,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,endpoints_under_0.28_at_8.2815,record
+s1,synthesis PLANES=5,,8.0,,,,,,727600,,,synthesis-size.rst
+s2,synthesis PLANES=4,,8.0,,,,,,625629,,,synthesis-size.rst
+s3,synthesis PLANES=6,,8.0,,,,,,834097,,,synthesis-size.rst
+p1,placement (repair_design only),2050 x 1025,8.0,-4.266,-2234,,none,,852895,70.4,1322,placement.rst
+p2,placement + repair_timing,2350 x 1175,8.0,-0.486,-5.061,,none,,860463,53.8,90,placement.rst
+p3,placement + capture flops at the read pins,2350 x 1175,8.0,-0.138,-2.270,,none,,853641,53.5,51,placement.rst
