@@ -25,7 +25,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@$$(STAMP) $$@ $(2) -- $(3)
 endef
 
-.PHONY: all synth breakdown place early bench ci ci-bench ci-place ci-early ci-floorplan clean FORCE
+.PHONY: all synth breakdown place early bench scan ci ci-bench ci-place ci-early ci-floorplan clean FORCE
 all: place
 
 # Synthesis
@@ -61,6 +61,11 @@ bench:
 
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) --early $< --out build/signoff_early
+
+# Scan shift through every chain
+SCAN_DATABASE ?= $(BUILD)/4_place.odb
+scan: $(SCAN_DATABASE)
+	tests/scan/run.sh $(SCAN_DATABASE)
 
 # CI: each step runs even when an earlier one failed, and its result is a line of ci.txt
 CI_STEPS := bench place early floorplan
