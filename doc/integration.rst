@@ -53,10 +53,13 @@ reset              minimum low time
 
 Both must be asserted after power-up. Either may then be applied alone. A
 reset of ``clk`` alone restores the last committed configuration without
-software, from the first VSYNC at least 1 us after it ends. A reset of
-``apb_pclk`` alone clears the registers but leaves the correction running as
-it was, so software must write and commit the configuration again. The
-first transfer after a reset, and the port states during it, are given in
+software, from the first frame that starts more than 191 ns after the reset
+ends (11 ``clk`` plus 5 ``apb_pclk`` periods at the base clocks). If
+``apb_presetn`` is also low when ``rst_n`` ends, the committed set is lost and
+the block comes back with correction off, so software must commit again. A
+reset of ``apb_pclk`` alone clears the registers but leaves the correction
+running as it was, so software must write and commit the configuration again.
+The first transfer after a reset, and the port states during it, are given in
 the interface document, section Resets at the ports.
 
 Knot table from the flash loader
@@ -74,20 +77,24 @@ an earlier frame's table. The flash loader must meet these requirements:
 - Offer the marked word no earlier than the block's restart edge, which is
   one ``clk`` edge after the block first samples ``pix_in_vsync`` high. A
   marked word accepted earlier is lost with the old table, and that frame
-  then has no table. We recommend that the loader waits four clocks after
-  it sees VSYNC, which also covers a loader that sees VSYNC a few clocks
-  before the block does.
+  then has no table. After the restart edge ``knot_ready`` is low for one
+  cycle, so the block takes the first word two edges after the restart edge
+  at the earliest. We recommend that the loader waits four clocks after it
+  sees VSYNC, which also covers a loader that sees VSYNC a few clocks before
+  the block does.
 - Deliver rows 0 to 2 (963 words) between the VSYNC leading edge and the
   HSYNC leading edge of the first active line, so they load in the vertical
   blanking.
 - From then on deliver at least 321 words in every 8 lines. Row ``r`` must
-  be complete at the HSYNC leading edge of line ``8 * (r - 2)``. At the base
+  be complete when the block first samples the HSYNC leading edge of line
+  ``8 * max(r - 2, 0)``. At the base
   timing of 1360 clocks a line that is 10,880 clocks a row, one word per
   33.9 clocks on average, or about 3.6 million words (21.4 MB) a second.
 
-``knot_ready`` is a register output and falls without notice when the block's
-banks are full, so the loader must keep each word until it is accepted, and it
-should run ahead of the deadlines. The block puts no other rule on
+``knot_ready`` is a register output and falls without notice, for example at
+the end of a row whose next bank still holds rows that the display needs, so
+the loader must keep each word until it is accepted, and it should run ahead
+of the deadlines. The block puts no other rule on
 ``knot_valid``. Words that miss their deadline are still used from the next
 line on. The sticky status bits ``refill_late`` (a row was late) and
 ``knot_misaligned`` (a marked word came inside a table) tell software that the
@@ -119,9 +126,11 @@ TopMetal2 belongs to the chip.
 
 The chip's TopMetal2 straps must cross the block's TopMetal1 straps east to
 west at a pitch of at most 100 um, with a via at each crossing of like
-nets. The block's static IR drop is held to 3% of the supply on each rail,
-measured from its TopMetal1 pins. The drop of the chip's grid down to those
-pins adds to it, so the chip must budget its own share on top of that 3%.
+nets. This pitch is a requirement that the block's static IR analysis has
+still to confirm. The block's static IR drop is held to 3% of the supply on
+each rail, measured from its TopMetal1 pins. The drop of the chip's grid down
+to those pins adds to it, so the chip must budget its own share on top of that
+3%.
 
 Hand-off views
 --------------

@@ -9,9 +9,16 @@ the gray levels and the mode through an APB4 slave on its own clock. This
 document gives everything that can be seen at the ports and registers. The
 arithmetic is in the specification, section Arithmetic.
 
-Edges are rising edges of ``clk`` unless an APB edge is named. A signal
-*sampled at edge n* has its value just before edge ``n``. ``PLANES`` is 5 in
-this revision.
+Edges are rising edges of ``clk`` unless an ``apb_pclk`` edge is named. A
+signal *sampled at edge n* has its value just before edge ``n``, and a
+register *set at edge n* shows its new value in the cycle after edge ``n``.
+Between the two clocks, *the k-th* ``clk`` *edge after APB edge P* counts the
+``clk`` edges strictly after ``P``, and likewise in the other direction. These
+edge figures assume that each two-flop synchronizer takes a change at the
+first edge after it, as it does in simulation. In silicon a change close to an
+edge can be taken one edge later, so the bounds in time below are also given
+with one extra period of the receiving clock for every crossing. ``PLANES`` is
+5 in this revision.
 
 Ports
 -----
@@ -234,39 +241,73 @@ other word.
 Ready rules
 ~~~~~~~~~~~
 
-``knot_ready`` comes from a register. It is low:
+``knot_ready`` comes from a register. Its value in the cycle after edge ``e``
+is decided at ``e`` from the loader's state after ``e``, including a word
+accepted at ``e``, and from the interval before ``e``. It therefore falls at
+the very edge that accepts the last word that the loader can take, and a word
+accepted while it is high is never lost. ``knot_ready`` is low in the cycle
+after edge ``e`` when any of these holds:
 
-- while ``rst_n`` is low, and after reset until the first VSYNC leading edge,
-- while the shadow ``enable`` is 0,
-- from the word that completes row 180 until the next frame restart,
-- while the bank of the row being filled is not free,
-- for a cycle or two while a knot write waits behind a read of its bank.
+- ``rst_n`` is low, or no frame restart has come since the reset,
+- ``e`` is a restart edge,
+- the shadow ``enable`` is 0,
+- row 180 is complete and no restart edge has come since,
+- a table is loading, its next word is column 0 of row ``r``, and bank
+  ``r mod 5`` is not free,
+- both entries of the loader's two-word write queue are full after ``e``.
+
+Otherwise it is high, both while the loader discards words after a restart
+and while it loads a table.
 
 Row ``r`` goes to bank ``r mod 5``. The bank is free when it holds no row of
 the current table, or when the row that it holds is below ``j - 1``, where
 ``j`` is the interval (``y >> 3``) of the line whose prefetch started last.
-``j`` changes at the HSYNC leading edge that starts a prefetch and is 0 after
-each restart. The loader sees the end of a row and of the table coming, so no
-word is accepted into a bank that is not free and no word follows row 180.
-A word accepted at the restart edge was offered under the old frame's
-``enable``. It follows the restart rules below, and when the new shadow
-``enable`` is 0 it has no effect at the ports, since correction is off.
+Freedom is checked only ahead of column 0, since the rest of a row goes to
+the same bank. ``j`` is set to 0 at each restart edge, and for an HSYNC
+leading edge first sampled at edge ``h`` it changes at edge ``h + 1``. The
+loader uses the new value from edge ``h + 2``, so a bank freed by it raises
+``knot_ready`` in the cycle after ``h + 2``, and the first word of the new
+row is accepted at edge ``h + 3`` at the earliest. For example, rows 0 to 4
+load in the vertical blanking, and row 5 waits for the prefetch of line 16,
+which sets ``j`` to 2.
+
+The write queue holds accepted words until their bank takes them, and a bank
+takes no write in a cycle in which it is read (see `Requests that meet`_).
+The queue can therefore fill only while a bank that still has words to take
+is being read.
+
+After a restart edge ``n + 1`` with the new shadow ``enable`` at 1,
+``knot_ready`` is high from the cycle after edge ``n + 2``. The first word
+after a restart is therefore accepted at edge ``n + 3`` at the earliest,
+except for a marked word accepted at edge ``n + 1`` itself.
 
 Frame restart and the marked word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every VSYNC leading edge restarts the table. If ``pix_in_vsync`` is first
-sampled high at edge ``n``, the restart takes effect at edge ``n + 1``. It
-marks all banks empty, and from then on the loader discards words until one
-with ``knot_first``, which becomes row 0, column 0.
+sampled high at edge ``n``, the restart edge is ``n + 1``. It marks all banks
+empty, and from then on the loader discards words until one with
+``knot_first``, which becomes row 0, column 0. Words around a restart are
+handled as follows:
 
-- A marked word accepted at edge ``n + 1`` starts the new table and is kept.
 - A word accepted at edge ``n`` or earlier belongs to the old table and is
   lost with it.
-- A marked word accepted anywhere else inside a table restarts the count at
-  row 0 (that word is row 0, column 0), marks all banks empty as a restart
-  does, and sets ``knot_misaligned``. A marked word while the loader is
-  still discarding is the normal start and sets nothing.
+- A marked word accepted at edge ``n + 1`` starts the new table and is kept.
+  It was offered under the old frame's ``knot_ready``, so it is kept even
+  when the new shadow ``enable`` is 0. The loader then stops after it, which
+  has no effect at the ports because correction is off in that frame.
+- An unmarked word accepted at edge ``n + 1`` is discarded.
+- A marked word accepted while the loader discards words is the normal start
+  of the table and sets nothing.
+
+A marked word accepted at any other edge while a table is loading, that is,
+after the table's own marked word and before row 180 is complete, restarts
+the table as well. That word becomes row 0, column 0, every bank is marked
+empty, and ``knot_misaligned`` is set at the next edge. The line in progress
+keeps reading the banks that its prefetch found valid. Where the new rows
+overwrite them, its pixels may take the knots of either table for the rest of
+that line. From the next prefetch on, the rows of the old table read as
+missing.
 
 The flash loader must therefore restart its table at VSYNC and must not offer
 its marked word before edge ``n + 1``.
@@ -286,10 +327,11 @@ the base timing).
 
 A row that is not valid contributes zero knots for the whole line, at the
 start of a frame and in mid-frame alike. If any of the four rows is not
-valid and the line has DE, ``refill_late`` is set at the line's first DE,
-provided the shadow ``enable`` is 1 and the block is primed (``bypass``
-either way). Late words are still written, and a row completed during a
-line is used from the next line's prefetch on.
+valid and the line has DE, ``refill_late`` is set at edge ``d + 2``, where
+``pix_in_de`` of the line is first sampled high at edge ``d``. This happens only
+while the shadow ``enable`` is 1 and the block is primed, with ``bypass``
+either way. Late words are still written, and a row completed during a line
+is used from the next line's prefetch on.
 
 Registers
 ---------
@@ -400,12 +442,13 @@ strobe is 0 keeps its bits. ``commit`` and both clear bits are in lane 0, so
 a write with ``apb_pstrb[0]`` at 0 neither commits nor clears. Reads ignore
 ``apb_pstrb``.
 
-``apb_pslverr`` is 1 in two cases only, and a refused write changes
-nothing:
+``apb_pslverr`` is decided when the setup phase is sampled. It is 1 in two
+cases only, whatever the strobes, and a refused write changes nothing:
 
-- a write to CTRL, LEVELk or GAPk while ``commit_pending`` is 1, whatever
-  its strobes,
-- a write to STATUS while the previous clear is still in flight.
+- a write to CTRL, LEVELk or GAPk whose setup phase is sampled while
+  ``commit_pending`` is 1, or at the edge at which a reload starts,
+- a write to STATUS whose setup phase is sampled while the previous clear is
+  in flight.
 
 All other transfers, to unused addresses too, end with ``apb_pslverr``
 at 0.
@@ -417,47 +460,103 @@ The configuration passes through four sets of registers. The working
 registers are what software writes. A commit copies them into the committed
 set, which changes only on a software commit. The ``clk`` side copies the
 committed set into its holding register and loads the shadows that the
-datapath uses from it at the next frame restart. The last commit accepted
-before a restart wins, and ``enable``, ``bypass``, the levels and the gaps
-change only at frame starts.
+datapath uses from it at the next frame restart. The last commit kept before
+a restart wins, and ``enable``, ``bypass``, the levels and the gaps change
+only at restart edges.
 
 A commit goes like this:
 
 1. Write LEVELk and GAPk.
 2. Write CTRL with ``commit`` set, and ``enable`` and ``bypass`` as wanted.
-3. Poll STATUS until ``commit_pending`` is 0. It is 1 from the end of the
-   commit write for at most 10 ``clk`` plus 8 ``apb_pclk`` cycles (about
-   243 ns at the base clocks). Writes to CTRL, LEVEL and GAP get PSLVERR
-   meanwhile.
+3. Poll STATUS until ``commit_pending`` is 0. Writes to CTRL, LEVEL and GAP
+   get PSLVERR meanwhile.
 4. The new configuration is used from the next frame restart on.
 
-A commit whose write ends at least 7 ``clk`` cycles before the edge at which
-``pix_in_vsync`` is first sampled high takes effect in that frame. One whose
-write ends less than 3 ``clk`` cycles before that edge, or later, takes
-effect in the next frame. Between the two, either frame is possible.
+Commit and clear timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit runs a four-phase handshake between the clocks. Its steps, for a
+commit write whose access phase ends at APB edge ``P``, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - step
+     - edge
+   * - request rises, committed set loaded
+     - ``P``
+   * - ``clk`` side copies the committed set
+     - 3rd ``clk`` edge after ``P``
+   * - copy kept in the holding register, acknowledge rises (edge ``K``)
+     - 6th ``clk`` edge after ``P``
+   * - shadows load
+     - first restart edge after ``K``
+   * - request falls (edge ``F``)
+     - 3rd ``apb_pclk`` edge after ``K``
+   * - acknowledge falls (edge ``A``)
+     - 3rd ``clk`` edge after ``F``
+   * - ``commit_pending`` reads 0
+     - setup phases sampled from the 3rd ``apb_pclk`` edge after ``A`` on
+
+A commit therefore takes effect in a frame whose restart edge is the 7th
+``clk`` edge after ``P`` or later, which is when ``pix_in_vsync`` is first
+sampled high at the 6th ``clk`` edge after ``P`` or later. With an earlier
+restart edge it takes effect one frame later. A late synchronizer can move
+this boundary one edge later.
+
+``commit_pending`` reads 1 in every setup phase sampled from ``P + 1``, the
+next ``apb_pclk`` edge, to the 2nd ``apb_pclk`` edge after ``A``. That is at most 9 ``clk`` plus 5
+``apb_pclk`` periods after ``P`` (175 ns at the base clocks), and at most 11
+``clk`` plus 7 ``apb_pclk`` periods (231 ns) with late synchronizers. At the
+base and ECO clocks, setup phases sampled at ``P + 1`` to ``P + 7`` always
+see 1, ``P + 8`` sees 1 or 0 depending on the phase of ``clk``, and ``P + 9``
+and later see 0.
+
+A clear runs the same handshake. A STATUS write with lane 0 enabled and a 1
+in bit 0 or bit 1 starts it when its access phase ends at ``P``, and the bits
+written as 1 are cleared at the 6th ``clk`` edge after ``P``. A STATUS write
+with neither bit set starts no clear. A later STATUS write is refused over the
+same window in which a commit would read ``commit_pending`` as 1, although no
+STATUS bit shows it.
 
 Status bits
 ~~~~~~~~~~~
 
-``refill_late`` and ``knot_misaligned`` are sticky bits kept in the ``clk``
-domain, and ``primed`` is kept there as well. All three reach STATUS through
-two-flop synchronizers, so a change is seen by any read whose setup phase
-ends at least 4 ``apb_pclk`` cycles after it. Writing 1 to a sticky bit sends
-a clear to the ``clk`` side through a handshake of its own, which is in
-flight for at most 10 ``clk`` plus 8 ``apb_pclk`` cycles. Once it has
-completed, the bit reads 0 unless a new event has set it again.
-``commit_pending`` and ``primed`` ignore writes.
+``refill_late``, ``knot_misaligned`` and ``primed`` are kept in the ``clk``
+domain and reach STATUS through two-flop synchronizers. A change at ``clk``
+edge ``E`` is returned by reads whose setup phase is sampled at the 3rd
+``apb_pclk`` edge after ``E`` or later, and earlier reads return the old
+value. ``primed`` is set at the first restart edge after ``rst_n``. Once a
+clear has taken effect, a sticky bit reads 0 unless a new event has set it
+again. ``commit_pending`` comes straight from the APB side, and writes to it
+and to ``primed`` are ignored.
 
 Reload after a ``clk`` reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When ``rst_n`` ends, the ``clk`` side asks the APB side for a reload, and
-the APB side runs the commit handshake again with the committed set.
-``commit_pending`` reads 1 while it runs, and writes to CTRL, LEVEL and GAP
-get PSLVERR as during a software commit. Working registers that were written
-but not committed stay out of it. A VSYNC leading edge that comes at least
-1 us after ``rst_n`` rises loads the last committed configuration, and
-correction resumes in that frame once its rows load.
+A reset of ``clk`` clears the shadows, so the ``clk`` side asks the APB side
+for a reload when it ends. The ``clk`` side leaves reset at the 2nd
+``clk`` edge after ``rst_n`` rises and raises the reload request at the 3rd.
+The APB side starts the reload at the 3rd ``apb_pclk`` edge after that, or
+at the next one when a transfer completes at that edge, and from there the
+reload runs the commit handshake above with the committed set unchanged.
+Working registers that were written but not committed stay out of it.
+
+``commit_pending`` reads 1 while the reload runs, and writes to CTRL, LEVEL
+and GAP get PSLVERR as during a software commit. A configuration write whose
+setup phase is sampled at the very edge at which the reload starts is refused
+too, although a STATUS read sampled at that edge still returns
+``commit_pending`` as 0.
+
+With ``apb_presetn`` high, the copy is kept at most 9 ``clk`` plus 4
+``apb_pclk`` periods after ``rst_n`` rises (155 ns at the base clocks), or 11 ``clk`` plus 5
+``apb_pclk`` periods (191 ns) with late synchronizers. The last committed
+configuration is in force from the first restart edge after that keep.
+
+The request stays up until a commit is kept, so it waits while
+``apb_presetn`` is low. The APB side then starts the reload by the rule above,
+at the 5th ``apb_pclk`` edge after ``apb_presetn`` rises at the earliest.
 
 Resets at the ports
 -------------------
@@ -495,15 +594,13 @@ reset              minimum low time
        sticky status, ``primed``
      - working registers, committed set, APB side of every handshake
 
-The release takes effect at the second ``clk`` (or ``apb_pclk``) edge after
-the reset input rises, or the third when the input rises too close to an
-edge. The first pair, or the first APB setup phase, is taken when sampled at
-the next edge after that. Pairs sampled earlier are dropped, and an APB
-transfer must not start earlier. Until
-the first pair sampled after the release reaches the outputs, all
-``pix_out_*`` stay 0. ``knot_ready`` stays low until the first VSYNC leading
-edge. A ``pix_in_vsync`` that is already high when the release takes effect
-counts as a leading edge.
+The release takes effect at the 2nd ``clk`` (or ``apb_pclk``) edge after the
+reset input rises. The first pair, or the first APB setup phase, is taken
+when sampled at the next edge after that, the 3rd. Pairs sampled earlier are
+dropped, and an APB transfer must not start earlier. Until the first pair
+sampled after the release reaches the outputs, all ``pix_out_*`` stay 0.
+``knot_ready`` stays low until the first frame restart. A ``pix_in_vsync``
+that is already high when the release takes effect counts as a leading edge.
 
 After ``apb_presetn`` alone the registers read their reset values while the
 datapath keeps the configuration that was in force, and the sticky bits keep
@@ -518,16 +615,20 @@ Requests that meet
 
    * - case
      - outcome
-   * - knot word written to a bank that is being read in the same cycle
-     - The read goes first, and the word waits in the bank's holding
-       register. No word is lost and the pixels do not change. At most
-       ``knot_ready`` falls for a cycle or two, which the accept rule
-       covers.
+   * - knot word written to a bank that is read in the same cycle
+     - The read goes first. The word waits in the bank's holding register,
+       and later words wait in the loader's write queue. No word is lost and
+       the pixels do not change. ``knot_ready`` is low while the queue is
+       full.
    * - marked word and VSYNC (first sampled at edge ``n``)
      - Accepted at ``n + 1``, the word starts the new table. Accepted at
        ``n`` or earlier, it is lost with the old table (inside a table it
        also sets ``knot_misaligned``), and the loader then discards words
        until the next marked word, so that frame has no table.
+   * - marked word inside a table while a line is displayed
+     - The table restarts at once. The rest of the line may take the knots
+       of either table, and from the next prefetch on the old rows read as
+       missing.
    * - VSYNC and HSYNC leading edges in one cycle
      - The restart comes first, so that HSYNC starts the prefetch of line 0
        and finds all banks empty.
@@ -535,57 +636,36 @@ Requests that meet
        edge ``h``)
      - Accepted at ``h`` or earlier, the row is valid for the line. Accepted
        later, it is used from the next line on.
-   * - commit accepted by the ``clk`` side at the restart edge itself
+   * - commit kept at the restart edge itself
      - The restart loads only a commit that was kept before it, and the new
        commit takes effect at the next restart. No commit is lost.
    * - two commits between restarts
      - The second wins.
-   * - configuration write while ``commit_pending`` is 1
+   * - configuration write while ``commit_pending`` is 1, or sampled at the
+       edge at which a reload starts
      - PSLVERR, nothing changes, including a second commit.
+   * - software commit and reload request
+     - A reload never starts at an edge that completes a transfer or while a
+       commit is pending, so a software commit that completes first goes
+       first. Its keep also ends the reload request, so one handshake serves
+       both.
    * - ``apb_presetn`` during a commit handshake
-     - Either the new configuration or the last one accepted before it takes
-       effect at the next restart, never a mix. Which one is free.
+     - Either the new configuration or the last one kept before it takes
+       effect at the next restart, never a mix. Which one is free. A commit
+       already kept in the holding register is never dropped.
    * - ``rst_n`` during a commit handshake
-     - The commit completes after ``rst_n`` ends and also serves as the
-       reload. The committed set is in force from the first VSYNC at least
-       1 us after ``rst_n`` rises.
-   * - ``rst_n`` ends while ``apb_presetn`` is low
-     - The reload is served after ``apb_presetn`` ends, with the reset
-       committed set, so the shadows stay at their reset values.
-   * - clear of a sticky bit and a new event for it in one ``clk`` cycle
+     - The committed set already holds the commit. Either the commit's own
+       handshake, completed after ``rst_n`` ends, or the reload carries it to
+       the next restart after the keep.
+   * - ``rst_n`` ends while ``apb_presetn`` is low, or ``apb_presetn`` falls
+       during a reload
+     - A reload kept before ``apb_presetn`` fell stands. Otherwise the reload
+       runs after ``apb_presetn`` ends and carries the reset committed set,
+       so the shadows stay at ``enable`` 0, ``bypass`` 1 and levels and gaps
+       0, unless a software commit completes first.
+   * - clear of a sticky bit and a new event for it at one ``clk`` edge
      - The event wins, and the bit stays set.
    * - STATUS write while a clear is in flight
      - PSLVERR, nothing changes.
    * - ``apb_presetn`` while a clear is in flight
      - The clear may or may not take effect. Which one is free.
-   * - STATUS read while a bit changes
-     - The read returns the old or the new value. Which one is free.
-
-Latencies
----------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 65 35
-
-   * - from, to
-     - figure
-   * - pair sampled, same pair sampled by the next block
-     - exactly 10 ``clk``
-   * - VSYNC first sampled, restart
-     - exactly 1 ``clk``
-   * - restart, first word accepted (shadow ``enable`` 1)
-     - at most 2 ``clk``
-   * - first DE of a late line sampled, ``refill_late`` set
-     - at most 2 ``clk``
-   * - marked word accepted inside a table, ``knot_misaligned`` set
-     - at most 2 ``clk``
-   * - change of a ``clk`` domain status bit, seen by a STATUS read
-     - at most 4 ``apb_pclk``
-   * - commit write, ``commit_pending`` back to 0
-     - at most 10 ``clk`` and 8 ``apb_pclk``
-   * - STATUS clear write, clear complete
-     - at most 10 ``clk`` and 8 ``apb_pclk``
-   * - ``rst_n`` rises, first VSYNC that loads the last committed
-       configuration
-     - 1 us or later

@@ -222,8 +222,8 @@ table is sent row by row, column 0 to 320 within a row, 58,101 words in all.
 ``knot_ready`` comes from a register and never depends on ``knot_valid`` in
 the same cycle. It is low in reset, while the shadow ``enable`` is 0, before
 the first VSYNC after reset, after row 180 is complete until the next VSYNC,
-in the cycle after each restart edge, while the bank of the row being filled
-is not free, and while the loader's two-word write queue is full (only when a
+in the cycle after each restart edge, when the next word starts a row whose
+bank is not free, and while the loader's two-word write queue is full (only when a
 bank being filled is also read). The loader decides ``knot_ready`` at each
 edge from its state after that edge, so it falls at the very edge that accepts
 the last word it can take, and no accepted word is ever lost. The interval
@@ -238,7 +238,8 @@ the edge after the one at which ``pix_in_vsync`` is first sampled high (edge
 ``n + 1`` for VSYNC first sampled at edge ``n``). From then on the loader
 discards words until one with ``knot_first``, which is taken as row 0,
 column 0. A marked word accepted at edge ``n + 1`` starts the new table and is
-kept. A marked word at any other position restarts the table as well: that
+kept, and so does the first marked word while the loader discards. A marked
+word inside a table that is loading restarts the table as well: that
 word is row 0, column 0, every bank is marked empty, and the sticky status bit
 ``knot_misaligned`` is set. The line in progress keeps reading the banks that
 its prefetch found valid, so where the new rows overwrite them its pixels may
@@ -329,11 +330,13 @@ the last accepted commit. The shadows load from the holding register at the
 next VSYNC leading edge, and the last commit accepted before a VSYNC wins.
 
 ``commit_pending`` is high from the commit write until the acknowledge has
-returned to idle, at most 8 ``apb_pclk`` and 10 ``clk`` cycles. It is also
-high while the APB side answers a reload request. While it is high
-a write to CTRL, LEVEL or GAP is refused with PSLVERR and changes nothing.
-A commit accepted by the ``clk`` side at least 4 ``clk`` cycles before the
-edge that restarts the frame takes effect in that frame.
+returned to idle, at most 9 ``clk`` and 5 ``apb_pclk`` periods, or 11 and 7
+when every synchronizer resolves a cycle late. It is also high while the APB
+side answers a reload request. While it is high, and at the edge where a
+reload starts, a write to CTRL, LEVEL or GAP is refused with PSLVERR and
+changes nothing. The copy is kept at the sixth ``clk`` edge after the commit
+write completes, so the commit takes effect in a frame whose restart edge is
+the seventh ``clk`` edge after that write or later.
 
 Status
 ~~~~~~
