@@ -56,8 +56,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=model",
+      "+test=vblank_load",
+      "+test=late_row",
+      "+test=clk_reset",
+      "+test=knot_first",
+      "+test=apb_reset",
+      "+test=commit_no_vsync",
+      "+test=late_start",
+      "+test=narrow_frame",
+      "+test=resets",
+      "+test=apb_regs"
     ]
   },
   "spec": "doc/spec.rst",
