@@ -25,7 +25,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@$$(STAMP) $$@ $(2) -- $(3)
 endef
 
-.PHONY: all synth breakdown place early bench scan ci ci-bench ci-place ci-early ci-floorplan clean FORCE
+.PHONY: all synth breakdown place early bench scan model fourstate signoff signoff-signoff signoff-scan signoff-fourstate signoff-floorplan ci ci-model ci-fourstate ci-bench ci-place ci-early ci-floorplan clean FORCE
 all: place
 
 # Synthesis
@@ -67,8 +67,37 @@ SCAN_DATABASE ?= $(BUILD)/4_place.odb
 scan: $(SCAN_DATABASE)
 	tests/scan/run.sh $(SCAN_DATABASE)
 
+# Project checks beside the sign-off command
+model:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+fourstate:
+	tests/fourstate/run.sh
+
+# Whole sign-off of the base revision: every stage to GDS, the sign-off command, then the project's own checks
+# on the final layout. Each step runs even when an earlier one failed, and any failure fails the target.
+SIGNOFF_STEPS := signoff scan fourstate floorplan
+signoff: $(BUILD)/final.gds
+	@mkdir -p $(BUILD); : > $(BUILD)/signoff.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory signoff-$$step; then result=passed; else result=failed; fi; \
+	  echo "$$step $$result" | tee -a $(BUILD)/signoff.txt; \
+	done
+	@! grep -q failed $(BUILD)/signoff.txt
+
+signoff-signoff:
+	$(SIGNOFF)
+
+signoff-scan:
+	tests/scan/run.sh $(BUILD)/final.odb
+
+signoff-fourstate: fourstate
+
+signoff-floorplan:
+	python3 scripts/check_floorplan.py --odb $(BUILD)/final.odb
+
 # CI: each step runs even when an earlier one failed, and its result is a line of ci.txt
-CI_STEPS := bench place early floorplan
+CI_STEPS := model fourstate bench place early floorplan
 ci:
 	@mkdir -p $(BUILD); : > $(BUILD)/ci.txt
 	@for step in $(CI_STEPS); do \
@@ -77,6 +106,8 @@ ci:
 	done
 	@! grep -q failed $(BUILD)/ci.txt
 
+ci-model: model
+ci-fourstate: fourstate
 ci-bench: bench
 ci-place: place
 

@@ -121,13 +121,21 @@ module dm_loader (
       end
     end else if (now.state == LOAD && take) begin
       push = 1'b1;
-      if (now.column == '0) begin
-        used[now.bank] = 1'b1;
-        full[now.bank] = 1'b0;
-        rows[now.bank*8 +: 8] = now.row;
+
+      // Yosys's SystemVerilog reader mis-builds a write to a variable index of
+      // a function's local vector, so each bank is written by a constant index
+      for (int b = 0; b < BANKS; b++) begin
+        if (now.bank == 3'(b) && now.column == '0) begin
+          used[b] = 1'b1;
+          full[b] = 1'b0;
+          rows[b*8 +: 8] = now.row;
+        end
+        if (now.bank == 3'(b) && now.column == LAST_COLUMN) begin
+          full[b] = 1'b1;
+        end
       end
+
       if (now.column == LAST_COLUMN) begin
-        full[now.bank] = 1'b1;
         column = '0;
         if (now.row == LAST_ROW) begin
           state = DONE;
@@ -228,8 +236,8 @@ module dm_loader (
 
   always_comb begin
     wr_en = '0;
-    if (head_valid) begin
-      wr_en[head_bank] = wr_ready[head_bank];
+    for (int b = 0; b < BANKS; b++) begin
+      wr_en[b] = head_valid && head_bank == 3'(b) && wr_ready[b];
     end
   end
 
