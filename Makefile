@@ -77,7 +77,10 @@ fourstate:
 # Whole sign-off of the base revision: every stage to GDS, the sign-off command, then the project's own checks
 # on the final layout. Each step runs even when an earlier one failed, and any failure fails the target.
 SIGNOFF_STEPS := signoff scan fourstate floorplan
-signoff: $(BUILD)/final.gds
+$(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
+	python3 flow/power_sources.py $< $@
+
+signoff: $(BUILD)/final.gds $(BUILD)/reports/power_sources.toml
 	@mkdir -p $(BUILD); : > $(BUILD)/signoff.txt
 	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory signoff-$$step; then result=passed; else result=failed; fi; \

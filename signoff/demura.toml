@@ -1,4 +1,4 @@
-include = "signoff/demura.limits.toml"
+include = ["signoff/demura.limits.toml", "signoff/demura_sources.toml"]
 design = "design.json"
 
 # Ten SRAM macros and over 50,000 cells make every tool slower than the stock time-outs allow
@@ -48,6 +48,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# Power from the workload's clean window of full-width lines, fed where the chip's straps cross
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Macros
 [[macro]]
@@ -103,3 +109,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched into chains after synthesis"
+
+# The committed feed points equal those generated from the final layout
+[[rebuilt]]
+committed = "signoff/demura_sources.toml"
+built = "build/demura/reports/power_sources.toml"
