@@ -57,7 +57,7 @@ place: $(BUILD)/4_place.odb
 
 # Sign-off
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff_bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) --early $< --out build/signoff_early

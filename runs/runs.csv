@@ -5,3 +5,4 @@ s3,synthesis PLANES=6,,8.0,,,,,,834097,,,synthesis-size.rst
 p1,placement (repair_design only),2050 x 1025,8.0,-4.266,-2234,,none,,852895,70.4,1322,placement.rst
 p2,placement + repair_timing,2350 x 1175,8.0,-0.486,-5.061,,none,,860463,53.8,90,placement.rst
 p3,placement + capture flops at the read pins,2350 x 1175,8.0,-0.138,-2.270,,none,,853641,53.5,51,placement.rst
+p4,placement after the loader fix,2350 x 1175,8.0,-0.185,-2.541,,none,,849883,53.4,61,placement.rst

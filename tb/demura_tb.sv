@@ -198,8 +198,8 @@ module demura_tb;
 
   task automatic finish_bench();
     finished = 1'b1;
-    $display("summary: test %s, %0d cycles, %0d errors, %0d pairs checked, %0d corrected, %0d knot words taken, %0d discarded, APB wait states %0d",
-             test_name, cyc, errors, pairs_checked, pairs_corrected, words_accepted, words_discarded, apb_max_waits);
+    $display("summary: test %s, %0d cycles, %0d errors, %0d pairs checked, %0d corrected, %0d left free, %0d knot words taken, %0d discarded, APB wait states %0d",
+             test_name, cyc, errors, pairs_checked, pairs_corrected, pairs_free, words_accepted, words_discarded, apb_max_waits);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -330,6 +330,61 @@ module demura_tb;
     end
     for (int k = 0; k < PLANES - 1; k++) begin
       cfg.gap[k] = 16'(gap_for(levels[k], levels[k + 1]));
+    end
+    return cfg;
+  endfunction
+
+  // five distinct levels anywhere in the code range, ascending, with the matching gaps
+  function automatic config_t spread_config();
+    config_t cfg;
+    int levels[PLANES];
+    int swap;
+    bit again;
+    for (int k = 0; k < PLANES; k++) begin
+      do begin
+        levels[k] = rand_range(0, 1023);
+        again = 1'b0;
+        for (int q = 0; q < k; q++) begin
+          if (levels[q] == levels[k]) begin
+            again = 1'b1;
+          end
+        end
+      end while (again);
+    end
+    for (int a = 0; a < PLANES; a++) begin
+      for (int b = a + 1; b < PLANES; b++) begin
+        if (levels[b] < levels[a]) begin
+          swap = levels[a];
+          levels[a] = levels[b];
+          levels[b] = swap;
+        end
+      end
+    end
+    cfg.enable = 1'b1;
+    cfg.bypass = 1'b0;
+    for (int k = 0; k < PLANES; k++) begin
+      cfg.level[k] = 10'(levels[k]);
+    end
+    for (int k = 0; k < PLANES - 1; k++) begin
+      cfg.gap[k] = 16'(gap_for(levels[k], levels[k + 1]));
+    end
+    return cfg;
+  endfunction
+
+  // The hardware does not check the order of the levels, so the bracket
+  // rule also holds for levels and gaps in any order.
+  function automatic config_t unordered_config();
+    config_t cfg;
+    int value;
+    cfg.enable = 1'b1;
+    cfg.bypass = 1'b0;
+    for (int k = 0; k < PLANES; k++) begin
+      value = rand_int();
+      cfg.level[k] = value[9:0];
+    end
+    for (int k = 0; k < PLANES - 1; k++) begin
+      value = rand_int();
+      cfg.gap[k] = value[15:0];
     end
     return cfg;
   endfunction
@@ -760,6 +815,10 @@ module demura_tb;
   int hist_x [HIST];
   int hist_y [HIST];
   int hist_edge [HIST];
+  bit hist_free [HIST];
+
+  // pairs after a mark inside a table, up to the next HSYNC, may take either table's knots
+  bit line_free = 0;
 
   // status model
   int mark_late = 0;
@@ -773,6 +832,7 @@ module demura_tb;
   // checks and figures
   bit expect_rows_valid = 0;
   int pairs_checked = 0;
+  int pairs_free = 0;
   int pairs_corrected = 0;
   int out_de_pairs = 0;
   int out_de_first = 0;
@@ -871,6 +931,7 @@ module demura_tb;
     loader_state = L_IDLE;
     loader_row = 0;
     loader_col = 0;
+    ready_low_run = 0;
     interval = 0;
     restart_edge = -1;
     prev_vs = 1'b0;
@@ -895,6 +956,7 @@ module demura_tb;
     if (slot_ncand[slot] != 1 || slot_cand[slot][0] != RESET_CONFIG || slot_primed[slot]) begin
       open_slot(list);
     end
+    line_free = 1'b0;
     for (int h = 0; h < HIST; h++) begin
       hist_bubble[h] = 1'b1;
     end
@@ -994,6 +1056,16 @@ module demura_tb;
       L_LOAD: begin
         if (first) begin
           misaligned_events++;
+          for (int b = 0; b < 5; b++) begin
+            bank_has[b] = 1'b0;
+            bank_full[b] = 1'b0;
+          end
+          row_done_edge.delete();
+          line_free = 1'b1;
+          // pairs still in the pipeline may also have read a new word
+          for (int i = 0; i < 4; i++) begin
+            hist_free[(at_edge - i + HIST) % HIST] = 1'b1;
+          end
           write_word(0, 0, word, at_edge);
         end else begin
           write_word(loader_row, loader_col, word, at_edge);
@@ -1008,10 +1080,26 @@ module demura_tb;
     endcase
   endfunction
 
+  // Reads hold a write back by a few cycles at most, so a loader that can
+  // take a word must raise knot_ready within this many cycles.
+  localparam int READY_LOW_LIMIT = 24;
+  int ready_low_run = 0;
+
   function automatic void check_ready(input logic ready, input int at_edge);
     if (!ready) begin
+      if ((loader_state == L_SEEK || (loader_state == L_LOAD && (loader_col != 0 || bank_free(loader_row))))
+          && all_enabled() && at_edge > last_restart_edge + 2) begin
+        ready_low_run++;
+        if (ready_low_run == READY_LOW_LIMIT) begin
+          fail($sformatf("knot_ready low for %0d cycles while the loader can take row %0d column %0d (interval %0d)",
+                         READY_LOW_LIMIT, loader_row, loader_col, interval));
+        end
+      end else begin
+        ready_low_run = 0;
+      end
       return;
     end
+    ready_low_run = 0;
 
     // After a misplaced mark a bank can hold the very row that is loaded
     // again. Whether it is free then is left open, so that case is not judged.
@@ -1091,6 +1179,7 @@ module demura_tb;
     vs_rise = next_vs && !prev_vs;
     hs_rise = next_hs && !prev_hs;
     if (hs_rise) begin
+      line_free = 1'b0;
       decide_line(vs_rise, at_edge);
       line_pairs = 0;
       line_seen_de = 1'b0;
@@ -1104,6 +1193,7 @@ module demura_tb;
     hist_hs[h] = next_hs;
     hist_vs[h] = next_vs;
     hist_slot[h] = slot;
+    hist_free[h] = line_free;
     hist_x[h] = -1;
     hist_y[h] = -1;
     for (int i = 0; i < MAX_CAND; i++) begin
@@ -1181,6 +1271,11 @@ module demura_tb;
       fail($sformatf("syncs out de %b hs %b vs %b, expected %b %b %b (10 clocks after input)",
                      pix_out_de, pix_out_hsync, pix_out_vsync, hist_de[h], hist_hs[h], hist_vs[h]));
     end
+    if (hist_free[h] && hist_de[h]) begin
+      pairs_free++;
+      out_prev_de = pix_out_de;
+      return;
+    end
     s = hist_slot[h];
     match = '0;
     corrected = 1'b0;
@@ -1236,6 +1331,8 @@ module demura_tb;
   // just passed, runs the model for it and drives the next stimulus
 
   bit loop_started = 0;
+  bit count_stalls = 0;
+  int mark_stalls = 0;
   bit edge_active = 0;
   bit was_active = 0;
   int release_edge = 0;
@@ -1254,6 +1351,7 @@ module demura_tb;
     committed_alt.push_back(RESET_CONFIG);
     for (int h = 0; h < HIST; h++) begin
       hist_bubble[h] = 1'b1;
+      hist_free[h] = 1'b0;
       hist_edge[h] = -100;
     end
     for (int b = 0; b < 5; b++) begin
@@ -1283,6 +1381,9 @@ module demura_tb;
       end
       was_active = edge_active;
       model_edge(cyc, edge_active);
+      if (count_stalls && next_kvalid && !next_ready && line_seen_de) begin
+        mark_stalls++;
+      end
       if (rst_fell || !rst_n) begin
         model_reset();
         rst_fell = 1'b0;
@@ -1350,6 +1451,43 @@ module demura_tb;
   always @(negedge apb_pclk) begin
     if (loop_started && !apb_sync2 && apb_pready !== 1'b0) begin
       fail("apb_pready high in reset");
+    end
+  end
+
+  // every APB output is 0 from an APB reset until the first setup phase after it
+  bit apb_quiet = 1'b1;
+
+  always @(negedge apb_presetn) begin
+    apb_quiet = 1'b1;
+    #0.5;
+    if (loop_started && apb_presetn === 1'b0
+        && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)) begin
+      fail($sformatf("APB outputs not 0 at once in reset: pready %b pslverr %b prdata %h",
+                     apb_pready, apb_pslverr, apb_prdata));
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (apb_presetn && apb_sync2 && apb_psel) begin
+      apb_quiet = 1'b0;
+    end
+  end
+
+  always @(negedge apb_pclk) begin
+    if (loop_started && apb_quiet && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)) begin
+      fail($sformatf("APB outputs not 0 between a reset and the first transfer: pready %b pslverr %b prdata %h",
+                     apb_pready, apb_pslverr, apb_prdata));
+    end
+  end
+
+  // apb_pready only in the cycle after a sampled setup phase
+  bit apb_setup_sampled = 1'b0;
+
+  always @(posedge apb_pclk) begin
+    apb_setup_sampled = apb_psel && !apb_penable;
+    #1.0;
+    if (loop_started && apb_pready === 1'b1 && !apb_setup_sampled) begin
+      fail("apb_pready high outside an access phase");
     end
   end
 
@@ -1766,7 +1904,8 @@ module demura_tb;
     int first_active;
     real start_ns;
     real ratio;
-    bench_start(40000);
+    int s;
+    bench_start(100000);
     cfg = random_config();
     commit_config(cfg);
     f = frame_geometry(1280, 2, 16, 1);
@@ -1790,6 +1929,21 @@ module demura_tb;
     $display("FIGURE pixels_per_clock %0.4f", ratio);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
+
+    // gray stage with levels and gaps that set every bit, one configuration a frame
+    f = frame_geometry(128, 11, 8, 1);
+    for (int k = 0; k < 8; k++) begin
+      cfg = (k < 5) ? spread_config() : unordered_config();
+      commit_config(cfg);
+      f.data_ver = seed * 100 + 20 + k;
+      run_frame(f, seed * 100 + 40 + k, 2, vs_index, first_active);
+      wait_video_idle();
+      s = restart_slot[vs_index];
+      if (slot_ncand[s] != 1 || slot_cand[s][0] != cfg || slot_outcome(s) != 0) begin
+        fail($sformatf("workload: level set %0d not in effect", k));
+      end
+    end
+    check_status(1, "workload level sets");
   endtask
 
   // The model cross-check frame of the reference model's vector file
@@ -2021,6 +2175,7 @@ module demura_tb;
   task automatic test_clk_reset();
     frame_t f;
     config_t cfg;
+    config_t pending;
     int vs_index;
     int first_active;
     int s;
@@ -2068,6 +2223,43 @@ module demura_tb;
       fail("clk_reset: an uncommitted write reached the shadows through the reload");
     end
 
+    // uncommitted values in every level, gap and CTRL: the reload carries the committed set alone
+    wait_commit_idle("before the uncommitted writes");
+    pending = spread_config();
+    pending.bypass = 1'b1;
+    write_config_registers(pending);
+    apb_write(ADDR_CTRL, {29'd0, 1'b0, pending.bypass, pending.enable}, 4'hf, 0, err);
+    if (working != pending) begin
+      fail("bench: working registers do not hold the uncommitted values");
+    end
+    pulse_rst_n(rst_min_ns());
+    wait_clk(RELOAD_BOUND);
+    run_frame(small_frame(34, 4), 44, 2, vs_index, first_active);
+    wait_video_idle();
+    s = restart_slot[vs_index];
+    if (slot_ncand[s] != 1 || slot_cand[s][0] != cfg || slot_outcome(s) != 0) begin
+      fail("clk_reset: the reload did not restore the committed set exactly");
+    end
+
+    // a commit of CTRL alone now takes the levels and gaps written before the reset
+    apb_write(ADDR_CTRL, {29'd0, 1'b1, 1'b0, 1'b1}, 4'hf, 0, err);
+    wait_commit_idle("commit after the reload");
+    commit_open = 1'b0;
+    hold_alt.delete();
+    hold_alt.push_back(working);
+    hold_maybe_none = 1'b0;
+    pending.bypass = 1'b0;
+    if (working != pending) begin
+      fail("bench: working registers changed by the reload");
+    end
+    run_frame(small_frame(35, 4), 45, 2, vs_index, first_active);
+    wait_video_idle();
+    s = restart_slot[vs_index];
+    if (slot_ncand[s] != 1 || slot_cand[s][0] != pending || slot_outcome(s) != 0) begin
+      fail("clk_reset: the values written before the reset did not take effect at their commit");
+    end
+    cfg = pending;
+
     // each clk cycle of a commit handshake
     for (int k = 0; k < 28; k++) begin
       cfg = random_config();
@@ -2108,7 +2300,7 @@ module demura_tb;
     int first_active;
     int next_vs;
     int stale_before;
-    bench_start(40000);
+    bench_start(75000);
     commit_config(random_config());
     blank_data_random = 1'b1;
     knot_junk_idle = 1'b1;
@@ -2191,6 +2383,40 @@ module demura_tb;
                      first_accept_edge - vs_edge[next_vs]));
     end
     check_status(1, "knot_first frame 5");
+
+    // Frame 6: marks inside a loading table while lines read the banks, each
+    // followed by a new table at full rate, so that its rows 0 to 3 are
+    // written into banks that the line in progress reads.
+    clear_status();
+    expect_rows_valid = 1'b0;
+    f = frame_geometry(1280, 3, 16, 1);
+    f.data_ver = 106;
+    queue_frame(f, vs_index, first_active);
+    knot_rate(1, 1, 0);
+    // Each table stops inside a row, so that knot_ready stays high for the next mark.
+    knot_rows(206, 0, 0, 4, 99, G_VS, vs_index, 4);
+    // early in the DE of line 1
+    knot_rows(207, 0, 0, 4, 99, G_HS, first_active + 1, f.de_start + 2);
+    // in the middle of line 3
+    knot_rows(208, 0, 0, 3, 50, G_HS, first_active + 3, f.de_start + 640);
+    // in the prefetch of line 5, while it reads the first columns
+    knot_rows(209, 0, 0, 4, 99, G_HS, first_active + 5, 2);
+    // in the prefetch of line 9, interval 1, which reads banks 0 to 3
+    knot_rows(210, 0, 0, 4, KNOT_COLS - 1, G_HS, first_active + 9, 2);
+    mark_stalls = 0;
+    count_stalls = 1'b1;
+    wait_video_idle();
+    count_stalls = 1'b0;
+    $display("knot_first frame 6: %0d cycles of knot_valid without knot_ready in the active lines, %0d pairs left free",
+             mark_stalls, pairs_free);
+    if (misaligned_events != mark_misaligned + 4) begin
+      fail($sformatf("knot_first: %0d of 4 marks inside the table accepted in frame 6",
+                     misaligned_events - mark_misaligned));
+    end
+    if (knot_queue.size() != 0) begin
+      fail($sformatf("knot_first: %0d words of frame 6 not taken", knot_queue.size()));
+    end
+    check_status(1, "knot_first frame 6");
   endtask
 
   // an APB reset at each point of a commit: the old or the new set, never a mix
@@ -2675,6 +2901,48 @@ module demura_tb;
     clear_status();
     apb_wait(10);
     check_status(1, "apb_regs end");
+
+    // APB reset in the access phase of a refused write and of a read: every output drops at once
+    cfg = random_config();
+    write_config_registers(cfg);
+    apb_write(ADDR_CTRL, {29'd0, 1'b1, cfg.bypass, cfg.enable}, 4'hf, 0, err);
+    if (!at_apb_fall()) begin
+      @(negedge apb_pclk);
+    end
+    fork
+      apb_write(ADDR_LEVEL + 12'd4, 32'h3ff, 4'hf, 1, err);
+      begin
+        @(negedge apb_pclk);
+        #3.0;
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b1) begin
+          fail($sformatf("apb_regs: refused write in its access phase shows pready %b pslverr %b", apb_pready, apb_pslverr));
+        end
+        pulse_apb_presetn(apb_rst_min_ns());
+      end
+    join
+    commit_open = 1'b0;
+    wait_apb_ready();
+    apb_wait(3);
+    if (!at_apb_fall()) begin
+      @(negedge apb_pclk);
+    end
+    fork
+      apb_read(ADDR_STATUS, data);
+      begin
+        @(negedge apb_pclk);
+        #3.0;
+        if (apb_pready !== 1'b1 || apb_prdata[3] !== 1'b1) begin
+          fail($sformatf("apb_regs: STATUS read in its access phase shows pready %b prdata %h", apb_pready, apb_prdata));
+        end
+        pulse_apb_presetn(apb_rst_min_ns());
+      end
+    join
+    wait_apb_ready();
+    apb_wait(5);
+    apb_check(ADDR_CTRL);
+    apb_check(ADDR_LEVEL + 12'd4);
+    apb_check(ADDR_GAP);
+    check_status(1, "apb_regs after APB resets in access phases");
   endtask
 
   // Main
