@@ -398,6 +398,34 @@ stage is gated by its own busy signal, because the prefetch runs in the
 blanking. The window registers load only on their shift enable. The SRAMs are
 not in scan. Their BIST inputs are tied off and ``A_DLY`` is tied to 1.
 
+RTL freeze
+----------
+
+The RTL is frozen as of the loader change that writes bank tags by constant
+index, the last change that a report or test called for. The first routed
+passes met setup at 8.2815 ns and hold at both corners with no change to the
+RTL, and the outline was then derived from the routed utilization (see
+Floorplan). A later change to the RTL needs a reason from a report, a review
+or a failing test.
+
+Floorplan
+---------
+
+The core is 2370.72 x 1186.92 um (4939 sites by 314 rows), 2:1, with the die
+10.08 um wider and 11.34 um taller on each side. The first routed pass, in a
+2350 x 1175 um core, had 948,334 um2 of standard cells (without filler) and
+625,146 um2 of macros, 57.0% of the core. The outline that gives 56% for that
+content is 2.810 mm2, and its nearest 2:1 core on whole sites and rows is the
+one above (55.9%). Both revisions use it.
+
+The ten macros stand in two rows along the north and south edges with their
+pins facing the logic band: three 512x32 and two 512x16 in R0 in the north
+row, two 512x32 and three 512x16 in MX in the south row, split around a gap in
+the middle of the south edge that holds the knot, APB, test and clock pins.
+Pixel inputs are on the west edge and pixel outputs on the east edge. A 20 um
+keep-out with no cells runs along each macro's pin edge, and the capture flop
+of every read data pin is placed just beyond it.
+
 Size
 ----
 

@@ -4,13 +4,14 @@ source [file dirname [info script]]/common.tcl
 
 # Outline
 # The plan's first outline of 2050 x 1025 um assumed 0.55 mm2 of cells. The
-# first synthesis gave 0.73 mm2 and 0.85 mm2 once placed with scan and repair,
-# so the core grows to 2350 x 1175 um for about 56% after the tree. The outline
-# is fixed at RTL freeze. CORE_WIDTH and CORE_HEIGHT try other outlines, rounded
-# to whole sites and rows. The margins are whole sites across and whole rows up, so the core
+# first routed pass in 2350 x 1175 um had 948,334 um2 of cells and 625,146 um2
+# of macros, 57.0%, so the outline frozen at RTL freeze is the 2:1 core that
+# gives 56% for that content: 2370.72 x 1186.92 um (4939 sites, 314 rows).
+# CORE_WIDTH and CORE_HEIGHT try other outlines, rounded to whole sites and
+# rows. The margins are whole sites across and whole rows up, so the core
 # corners also fall on the 0.48 x 0.42 um track grid.
-set core_width 2350.08
-set core_height 1175.58
+set core_width 2370.72
+set core_height 1186.92
 if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
   set core_width [expr {round($::env(CORE_WIDTH) / 0.48) * 0.48}]
   set core_height [expr {round($::env(CORE_HEIGHT) / 3.78) * 3.78}]

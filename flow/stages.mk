@@ -21,7 +21,7 @@ PHYSICAL_SETTINGS := PERIOD=$(PERIOD) THREADS=$(THREADS) CORE_WIDTH=$(CORE_WIDTH
 # Stages follow the contents of their inputs through stamps, not file dates
 $(eval $(call stamp_rule,floorplan,$(SYNTH_NETLIST) $(PHYSICAL_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan.py,$(PHYSICAL_SETTINGS)))
 $(eval $(call stamp_rule,pdn,$(BUILD)/2_floorplan.odb $(PHYSICAL_SCRIPTS) flow/pdn.tcl scripts/check_floorplan.py,$(PHYSICAL_SETTINGS)))
-$(eval $(call stamp_rule,place,$(BUILD)/3_pdn.odb $(PHYSICAL_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC_FILES),$(PHYSICAL_SETTINGS)))
+$(eval $(call stamp_rule,place,$(BUILD)/3_pdn.odb $(PHYSICAL_SCRIPTS) flow/place.tcl flow/report_stages.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC_FILES),$(PHYSICAL_SETTINGS)))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	@rm -f $(STAGE_TIMES)
@@ -40,3 +40,36 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 .PHONY: floorplan pdn
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
+
+# Clock tree, routing and finish
+$(eval $(call stamp_rule,cts,$(BUILD)/4_place.odb $(PHYSICAL_SCRIPTS) flow/cts.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
+$(eval $(call stamp_rule,grt,$(BUILD)/5_cts.odb $(PHYSICAL_SCRIPTS) flow/route.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
+$(eval $(call stamp_rule,route,$(BUILD)/6_grt.odb $(PHYSICAL_SCRIPTS) flow/detail_route.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
+$(eval $(call stamp_rule,finish,$(BUILD)/7_route.odb $(PHYSICAL_SCRIPTS) flow/finish.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
+$(eval $(call stamp_rule,gds,$(BUILD)/final.odb flow/gds.py flow/config.mk,))
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts
+	$(call run_stage,cts,5_cts,$(OPENROAD) flow/cts.tcl)
+	$(call check_sdc,$(LOGS)/5_cts.log)
+
+$(BUILD)/6_grt.odb: $(STAMPS)/grt
+	$(call run_stage,grt,6_grt,$(OPENROAD) flow/route.tcl)
+	$(call check_sdc,$(LOGS)/6_grt.log)
+
+$(BUILD)/7_route.odb: $(STAMPS)/route
+	$(call run_stage,route,7_route,$(OPENROAD) flow/detail_route.tcl)
+
+# final.def is written with final.odb
+$(BUILD)/final.odb: $(STAMPS)/finish
+	$(call run_stage,finish,8_finish,$(OPENROAD) flow/finish.tcl)
+	$(call check_sdc,$(LOGS)/8_finish.log)
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	$(call run_stage,gds,9_gds,klayout -zz -r flow/gds.py)
+
+.PHONY: cts grt route finish gds
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/6_grt.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
