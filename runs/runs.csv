@@ -6,3 +6,5 @@ p1,placement (repair_design only),2050 x 1025,8.0,-4.266,-2234,,none,,852895,70.
 p2,placement + repair_timing,2350 x 1175,8.0,-0.486,-5.061,,none,,860463,53.8,90,placement.rst
 p3,placement + capture flops at the read pins,2350 x 1175,8.0,-0.138,-2.270,,none,,853641,53.5,51,placement.rst
 p4,placement after the loader fix,2350 x 1175,8.0,-0.185,-2.541,,none,,849883,53.4,61,placement.rst
+r1,route + sign-off timing (nominal RC in the flow),2350 x 1175,8.2815,-0.442,-4.0,-0.022,none,0,940587,56.7,,routing.rst
+r2,route + sign-off timing (sign-off RC scaling and margins),2350 x 1175,8.2815,+0.127,0,+0.004,none,0,948334,57.0,,routing.rst
