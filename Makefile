@@ -88,8 +88,10 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/power_sources.toml
 	done
 	@! grep -q failed $(BUILD)/signoff.txt
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 signoff-signoff:
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 signoff-scan:
 	tests/scan/run.sh $(BUILD)/final.odb

@@ -125,9 +125,11 @@ TopMetal1, so the chip must put nothing on those layers over the block.
 TopMetal2 belongs to the chip.
 
 The chip's TopMetal2 straps must cross the block's TopMetal1 straps east to
-west at a pitch of at most 100 um, with a via at each crossing of like
-nets. This pitch is a requirement that the block's static IR analysis has
-still to confirm. The block's static IR drop is held to 3% of the supply on
+west, one VDD and one VSS strap in every 100 um or less, with a via at each
+crossing of like nets. The block's IR analysis feeds VDD where a VDD strap
+25 um into each 100 um pitch (from the die's south edge) crosses a VDD strap
+of the block, and VSS 75 um into it, so a chip grid at that pitch or finer
+meets the figure in the run records. The block's static IR drop is held to 3% of the supply on
 each rail, measured from its TopMetal1 pins. The drop of the chip's grid down
 to those pins adds to it, so the chip must budget its own share on top of that
 3%.
