@@ -25,7 +25,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@$$(STAMP) $$@ $(2) -- $(3)
 endef
 
-.PHONY: all synth breakdown place early bench scan model fourstate signoff signoff-signoff signoff-scan signoff-fourstate signoff-floorplan ci ci-model ci-fourstate ci-bench ci-place ci-early ci-floorplan clean FORCE
+.PHONY: all synth breakdown place early bench scan handoff model fourstate signoff signoff-signoff signoff-scan signoff-fourstate signoff-floorplan ci ci-model ci-fourstate ci-bench ci-place ci-early ci-floorplan clean FORCE
 all: place
 
 # Synthesis
@@ -66,6 +66,16 @@ early: $(BUILD)/4_place.odb
 SCAN_DATABASE ?= $(BUILD)/4_place.odb
 scan: $(SCAN_DATABASE)
 	tests/scan/run.sh $(SCAN_DATABASE)
+
+# Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and Liberty at the slow and fast corners
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/final.gds $(BUILD)/final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl > $(LOGS)/10_handoff_slow.log 2>&1
+	HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl > $(LOGS)/10_handoff_fast.log 2>&1
+	cp $(BUILD)/final.gds $(HANDOFF)/demura.gds
+	cp $(BUILD)/final.spef $(HANDOFF)/demura.spef
+	@ls $(HANDOFF)
 
 # Project checks beside the sign-off command
 model:

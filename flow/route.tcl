@@ -72,9 +72,12 @@ global_route -congestion_report_file $congestion_file -allow_congestion -verbose
 # Sign-off read the first routed pass about 0.4 ns worse than this estimate
 # on the vertical stage's fanout trees. The flow's period is already 0.28 ns
 # below the base period, so setup is repaired with 0.2 ns more.
+# The slew margin is wider here than at the tree. Detailed routing lengthened
+# the SRAM write-data wires, which one-size gates such as o21ai drive, and
+# sign-off read 0.618 ns at an A_DIN pin against the macro's 0.595 ns.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 15
+repair_design -slew_margin 35 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 remove_rebuffer_chains
 estimate_parasitics -global_routing

@@ -168,7 +168,9 @@ rows = [(north, -1)]
 south_groups = [[m for m in south_sorted if m.getBBox().xMax() <= gap_low],
                 [m for m in south_sorted if m.getBBox().xMin() >= gap_high]]
 rows += [(group, 1) for group in south_groups if group]
-cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+# filler cells of the final layout take space but no function
+cells = [inst for inst in block.getInsts()
+         if not inst.getMaster().isBlock() and not FILLER.match(inst.getMaster().getName())]
 for row, towards in rows:
     pin_edge = row[0].getBBox().yMin() if towards < 0 else row[0].getBBox().yMax()
     name = "north" if towards < 0 else ("south west" if row is south_groups[0] else "south east")
@@ -379,7 +381,7 @@ if args.stage == "place":
     chain_report = []
     chain_faults = []
     def reached(net):
-        # scan inputs and ports that a net reaches through repair buffers
+        # scan inputs and ports that a net reaches through repair buffers and hold delay cells
         flops_found, ports_found, pending, seen = [], [], [net], set()
         while pending:
             current = pending.pop()
@@ -391,7 +393,7 @@ if args.stage == "place":
                 inst = iterm.getInst()
                 if iterm.getMTerm().getName() == "SCD":
                     flops_found.append(inst)
-                elif iterm.getMTerm().getName() == "A" and inst.getMaster().getName().startswith("sg13g2_buf"):
+                elif iterm.getMTerm().getName() == "A" and re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
                     pending.append(inst.findITerm("X").getNet())
         return flops_found, ports_found
 

@@ -4,10 +4,14 @@ design = "design.json"
 # Ten SRAM macros and over 50,000 cells make every tool slower than the stock time-outs allow
 patience = 3
 
+# The flow's output folder; -D build=FOLDER judges another run of the flow
+[vars]
+build = "build/demura"
+
 [files]
-synth = "build/demura/1_synth.v"
-odb = "build/demura/final.odb"
-gds = "build/demura/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Modes: the base revision is signed off at 8.2815 ns from the flow's SDC
 [[mode]]
@@ -113,4 +117,4 @@ reason = "flip-flops are swapped for scan flip-flops and stitched into chains af
 # The committed feed points equal those generated from the final layout
 [[rebuilt]]
 committed = "signoff/demura_sources.toml"
-built = "build/demura/reports/power_sources.toml"
+built = "$build/reports/power_sources.toml"
