@@ -2,32 +2,35 @@
 
 The demura interpolator corrects the mura of a QHD LCD panel inside the monitor's timing controller. It takes two 30-bit RGB pixels a clock with DE, HSYNC and VSYNC, interpolates a correction from a 321 x 181 knot grid of signed 8-bit offsets (five gray planes, bicubic Catmull-Rom in space and linear between planes), adds and clips it, and returns the pair exactly 10 clocks later. The knot table streams in every frame and is held in five row banks of SRAM (ten IHP SG13G2 macros). The block is one flat level, `demura`, in IHP SG13G2 at 120.75 MHz, with a cell-only ECO revision at 125 MHz.
 
-![Placed layout](doc/images/place.png)
+![Routed layout](doc/images/layout.png)
 
-*Placed layout (run p3): macros in two rows along the north and south edges, pins facing the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap.*
+*Routed layout (2370.72 x 1186.92 um core): macros in two rows along the north and south edges with their pins towards the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap.*
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, on the commit that states them.
+Figures come from the whole sign-off run f1 (`make signoff` on the flow of commit 9f7adef, see `runs/signoff-f1.rst`) unless another run is named. Timing is the sign-off command's, on parasitics it extracted from the routed layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, base | 8.2815 ns (120.75 MHz), slow corner | placed WNS +0.144 ns (ideal clocks) | p3 |
-| main clock, flow and ECO | 8.0 ns (125 MHz) | placed WNS -0.138 ns, TNS -2.27 ns (ideal clocks) | p3 |
-| endpoints under 0.28 ns at 8.2815 ns | ECO work list | 51 | p3 |
-| APB clock | 20 ns, asynchronous | constrained, not yet timed after routing | |
-| latency | exactly 10 clocks | 10 (bench, RTL) | bench |
-| throughput | 2 pixels a clock | see bench | bench |
-| utilization | 56% at a 2:1 outline | 53.5% at placement, 2350 x 1175 um core | p3 |
-| cells | about 33,000 (ceiling 66,000) | 56,348 after synthesis | s1 |
-| static IR drop | 3% per rail | not measured yet | |
-| hold, DRC, LVS, antenna, power | sign-off | not run yet | |
+| main clock, base | 8.2815 ns (120.75 MHz), slow corner, 5% OCV, 240 ps | setup +0.046 ns | f1 |
+| hold | slow and fast corners, 50 ps | +0.005 ns (fast) | f1 |
+| APB clock | 20 ns, asynchronous | met in both modes | f1 |
+| scan shift | 40 ns | setup +16.5 ns, 9 chains shift clean | f1 |
+| main clock, ECO | 8.0 ns (125 MHz) | not signed off (ECO not started) | |
+| latency, throughput | 10 clocks, 2 pixels a clock | 10, 2.0 (bench) | f1 |
+| static IR drop | 3% per rail | 0.10% (1.16 mV), fed from a 100 um chip grid | f1 |
+| power | | 87.2 mW on the workload, typical corner | f1 |
+| utilization | 56% at 2:1 | 55.6% | f1 |
+| cells | about 33,000 (ceiling 66,000) | 56,927 after synthesis, 66,329 placed | f1 |
+| slew, capacitance, fanout | Liberty and SDC | 2 SRAM input pins 12 and 23 ps over (open) | f1 |
+| DRC, LVS, antenna | clean | clean | f1 |
+| equivalence, gate simulation, coverage, mutants | sign-off bars | pass | f1 |
 
 ## What is closed and what is open
 
-Closed: the specification, reference model, RTL of every unit at full size, the self-checking bench, and the flow through placement with CI.
+The RTL and the outline are frozen. The first whole sign-off (run f1) passed 29 checks and failed one: `electrical`, on two SRAM write-data pins whose slew is 12 and 23 ps over the macro's limit. That is the only open item in `signoff/pending`, so the base revision is **not signed off** yet. The flow now repairs those pins at global route; a pass rebuilt with that change passed the sign-off command's parasitics, electrical, slack, routing, antenna and clocks groups, and its whole run has still to complete.
 
-Open: clock tree, routing, GDS and the first whole sign-off run; the outline is not frozen yet; the ECO to 125 MHz. Open sign-off items stand in `signoff/pending`.
+Open besides: the ECO to 125 MHz (the count of endpoints under 0.28 ns at 8.2815 ns from sign-off's extraction is not produced yet, and the flow's own count reads the worst slack 0.4 ns too well), and four mutants that the bench does not catch: two in the bank holding register, one in a branch of the loader that a marked word never takes, and one level bit of the gray stage (the bars are met). Hold at the fast corner keeps only 5 ps. The hand-off target `make handoff` has not been run to completion.
 
 ## Layout of the repository
 
@@ -45,15 +48,16 @@ Open: clock tree, routing, GDS and the first whole sign-off run; the outline is 
 
 ## Tools
 
-The project needs these tools on the path: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow scripts' platform files in `$FLOW_HOME`.
+The project needs these tools on the path: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, jq and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 ## Commands
 
 The test command is `bash .ci/run`, which runs `make ci`:
 
-- `signoff run signoff/demura.toml --only lock,design,bench` on the sources and bench,
+- `signoff run signoff/demura.toml --only lock,design,bench,coverage,mutants` on the sources and bench,
 - the flow through placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed database,
-- `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets.
+- `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets,
+- the model's unit tests and the four-state reset simulation.
 
-Other targets: `make synth`, `make place`, `make bench`, `make early`. Set `THREADS` to change the thread count (runs repeat exactly at a fixed count). `build/` is a scratch folder and may be a link.
+`make signoff` rebuilds every stage to GDS and runs the sign-off command, the scan shift simulation on the final netlist, the four-state simulation and the floorplan check on the final layout; it takes about 90 minutes at `THREADS=8`, most of it in DRC. Other targets: `make synth`, `make place`, `make gds`, `make bench`, `make early`, `make scan`, `make handoff`. Set `THREADS` to change the thread count (runs repeat exactly at a fixed count). `build/` is a scratch folder and may be a link.
