@@ -25,7 +25,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@$$(STAMP) $$@ $(2) -- $(3)
 endef
 
-.PHONY: all synth breakdown place early bench scan handoff model fourstate signoff signoff-signoff signoff-scan signoff-fourstate signoff-floorplan ci ci-model ci-fourstate ci-bench ci-place ci-early ci-floorplan clean FORCE
+.PHONY: all synth breakdown place early bench scan handoff model fourstate signoff signoff-signoff signoff-scan signoff-fourstate signoff-floorplan signoff-endpoints ci ci-model ci-fourstate ci-bench ci-place ci-early ci-floorplan clean FORCE
 all: place
 
 # Synthesis
@@ -86,7 +86,7 @@ fourstate:
 
 # Whole sign-off of the base revision: every stage to GDS, the sign-off command, then the project's own checks
 # on the final layout. Each step runs even when an earlier one failed, and any failure fails the target.
-SIGNOFF_STEPS := signoff scan fourstate floorplan
+SIGNOFF_STEPS := signoff scan fourstate floorplan endpoints
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
@@ -107,6 +107,10 @@ signoff-scan:
 	tests/scan/run.sh $(BUILD)/final.odb
 
 signoff-fourstate: fourstate
+
+# The ECO's work list, from the parasitics that the sign-off run extracted
+signoff-endpoints:
+	BUILD=$(BUILD) SIGNOFF_DIR=build/signoff/demura $(OPENROAD) scripts/eco_endpoints.tcl
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --odb $(BUILD)/final.odb

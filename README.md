@@ -16,7 +16,8 @@ Figures come from the whole sign-off run f1 (`make signoff` on the flow of commi
 | hold | slow and fast corners, 50 ps | +0.005 ns (fast) | f1 |
 | APB clock | 20 ns, asynchronous | met in both modes | f1 |
 | scan shift | 40 ns | setup +16.5 ns, 9 chains shift clean | f1 |
-| main clock, ECO | 8.0 ns (125 MHz) | not signed off (ECO not started) | |
+| main clock, ECO | 8.0 ns (125 MHz) | -0.235 ns, 11 endpoints failing, before the ECO | f1 |
+| ECO work list | endpoints under 0.28 ns at 8.2815 ns | 11 | f1 |
 | latency, throughput | 10 clocks, 2 pixels a clock | 10, 2.0 (bench) | f1 |
 | static IR drop | 3% per rail | 0.10% (1.16 mV), fed from a 100 um chip grid | f1 |
 | power | | 87.2 mW on the workload, typical corner | f1 |
@@ -30,7 +31,7 @@ Figures come from the whole sign-off run f1 (`make signoff` on the flow of commi
 
 The RTL and the outline are frozen. The first whole sign-off (run f1) passed 29 checks and failed one: `electrical`, on two SRAM write-data pins whose slew is 12 and 23 ps over the macro's limit. That is the only open item in `signoff/pending`, so the base revision is **not signed off** yet. The flow now repairs those pins at global route; a pass rebuilt with that change passed the sign-off command's parasitics, electrical, slack, routing, antenna and clocks groups, and its whole run has still to complete.
 
-Open besides: the ECO to 125 MHz (the count of endpoints under 0.28 ns at 8.2815 ns from sign-off's extraction is not produced yet, and the flow's own count reads the worst slack 0.4 ns too well), and four mutants that the bench does not catch: two in the bank holding register, one in a branch of the loader that a marked word never takes, and one level bit of the gray stage (the bars are met). Hold at the fast corner keeps only 5 ps. The hand-off target `make handoff` has not been run to completion.
+Open besides: the ECO to 125 MHz, which has 11 failing endpoints at 8.0 ns to fix, and four mutants that the bench does not catch: two in the bank holding register, one in a branch of the loader that a marked word never takes, and one level bit of the gray stage (the bars are met). Hold at the fast corner keeps only 5 ps. The hand-off target `make handoff` has not been run to completion.
 
 ## Layout of the repository
 
