@@ -29,7 +29,7 @@ Figures come from the whole sign-off run f1 (`make signoff` on the flow of commi
 
 ## What is closed and what is open
 
-The RTL and the outline are frozen. The first whole sign-off (run f1) passed 29 checks and failed one: `electrical`, on two SRAM write-data pins whose slew is 12 and 23 ps over the macro's limit. That is the only open item in `signoff/pending`, so the base revision is **not signed off** yet. The flow now repairs those pins at global route; a pass rebuilt with that change passed the sign-off command's parasitics, electrical, slack, routing, antenna and clocks groups, and its whole run has still to complete.
+The RTL and the outline are frozen. The first whole sign-off (run f1) passed 29 checks and failed one: `electrical`, on two SRAM write-data pins whose slew was 12 and 23 ps over the macro's limit. The flow now repairs those pins at global route with a wider slew margin. On the pass rebuilt that way, the sign-off command's parasitics, electrical, slack, routing, antenna and clocks groups pass and `signoff/pending` is empty, but no whole run on that pass had completed when these figures were written, so the base revision is **not signed off** yet.
 
 Open besides: the ECO to 125 MHz, which has 11 failing endpoints at 8.0 ns to fix, and four mutants that the bench does not catch: two in the bank holding register, one in a branch of the loader that a marked word never takes, and one level bit of the gray stage (the bars are met). Hold at the fast corner keeps only 5 ps. The hand-off target `make handoff` has not been run to completion.
 
