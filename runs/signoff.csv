@@ -2,16 +2,16 @@ name,figure,value
 demura,bench_pixels_per_clock,2
 demura,bench_workload_end_ns,215843
 demura,bench_workload_start_ns,24216.6
-demura,cell_area_um2,939487
+demura,cell_area_um2,939540
 demura,core_area_um2,2.81385e+06
 demura,die_area_um2,2.89201e+06
 demura,excepted_endpoints,11176
 demura,exceptions,10
-demura,hold_slack_ns,0.004848
+demura,hold_slack_ns,0.00609
 demura,max_delays_ns,68.2815
 demura,period_ns,8.2815
-demura,power_mw,87.1965
-demura,setup_slack_ns,0.046112
+demura,power_mw,87.1984
+demura,setup_slack_ns,0.044969
 demura,synth_cells,56927
 demura,timed_endpoints,32869
-demura,wire_length_um,3.92485e+06
+demura,wire_length_um,3.92514e+06

@@ -8,30 +8,30 @@ The demura interpolator corrects the mura of a QHD LCD panel inside the monitor'
 
 ## Targets and results
 
-Figures come from the whole sign-off run f1 (`make signoff` on the flow of commit 9f7adef, see `runs/signoff-f1.rst`) unless another run is named. Timing is the sign-off command's, on parasitics it extracted from the routed layout.
+Figures come from the whole sign-off run f3 (SIGNOFF PASS, on the flow of commit 63f717c, see `runs/signoff-f3.rst`) unless another run is named. Timing is the sign-off command's, on parasitics it extracted from the routed layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, base | 8.2815 ns (120.75 MHz), slow corner, 5% OCV, 240 ps | setup +0.046 ns | f1 |
-| hold | slow and fast corners, 50 ps | +0.005 ns (fast) | f1 |
-| APB clock | 20 ns, asynchronous | met in both modes | f1 |
-| scan shift | 40 ns | setup +16.5 ns, 9 chains shift clean | f1 |
-| main clock, ECO | 8.0 ns (125 MHz) | -0.235 ns, 11 endpoints failing, before the ECO | f1 |
-| ECO work list | endpoints under 0.28 ns at 8.2815 ns | 11 | f1 |
-| latency, throughput | 10 clocks, 2 pixels a clock | 10, 2.0 (bench) | f1 |
-| static IR drop | 3% per rail | 0.10% (1.16 mV), fed from a 100 um chip grid | f1 |
-| power | | 87.2 mW on the workload, typical corner | f1 |
-| utilization | 56% at 2:1 | 55.6% | f1 |
-| cells | about 33,000 (ceiling 66,000) | 56,927 after synthesis, 66,329 placed | f1 |
-| slew, capacitance, fanout | Liberty and SDC | 2 SRAM input pins 12 and 23 ps over (open) | f1 |
-| DRC, LVS, antenna | clean | clean | f1 |
-| equivalence, gate simulation, coverage, mutants | sign-off bars | pass | f1 |
+| main clock, base | 8.2815 ns (120.75 MHz), slow corner, 5% OCV, 240 ps | setup +0.045 ns | f3 |
+| hold | slow and fast corners, 50 ps | +0.006 ns (fast) | f3 |
+| APB clock | 20 ns, asynchronous | met in both modes | f3 |
+| scan shift | 40 ns | setup +16.5 ns, 9 chains shift clean | f3 |
+| main clock, ECO | 8.0 ns (125 MHz) | -0.237 ns, 18 endpoints failing, before the ECO | f3 |
+| ECO work list | endpoints under 0.28 ns at 8.2815 ns | 17 | f3 |
+| latency, throughput | 10 clocks, 2 pixels a clock | 10, 2.0 (bench) | f3 |
+| static IR drop | 3% per rail | 0.10% (1.16 mV), fed from a 100 um chip grid | f3 |
+| power | | 87.2 mW on the workload, typical corner | f3 |
+| utilization | 56% at 2:1 | 55.6% | f3 |
+| cells | about 33,000 (ceiling 66,000) | 56,927 after synthesis, 66,331 placed | f3 |
+| slew, capacitance, fanout | Liberty and SDC | clean | f3 |
+| DRC, LVS, antenna | clean | clean | f3 |
+| equivalence, gate simulation, coverage, mutants | sign-off bars | pass | f3 |
 
 ## What is closed and what is open
 
-The RTL and the outline are frozen. The first whole sign-off (run f1) passed 29 checks and failed one: `electrical`, on two SRAM write-data pins whose slew was 12 and 23 ps over the macro's limit. The flow now repairs those pins at global route with a wider slew margin. On the pass rebuilt that way, the sign-off command's parasitics, electrical, slack, routing, antenna and clocks groups pass and `signoff/pending` is empty, but no whole run on that pass had completed when these figures were written, so the base revision is **not signed off** yet.
+The RTL and the outline are frozen. The base revision at 120.75 MHz is **signed off**: run f3 of the sign-off command gave SIGNOFF PASS (30 checks passed, four not applicable), and the project's own checks (scan shift on the final netlist, four-state reset simulation, floorplan check) passed on the same layout. `signoff/pending` is empty. The run before it, f1, had failed only on two SRAM input slews, which the flow now repairs at global route.
 
-Open besides: the ECO to 125 MHz, which has 11 failing endpoints at 8.0 ns to fix, and four mutants that the bench does not catch: two in the bank holding register, one in a branch of the loader that a marked word never takes, and one level bit of the gray stage (the bars are met). Hold at the fast corner keeps only 5 ps. The hand-off target `make handoff` has not been run to completion.
+Open: the ECO to 125 MHz, which has 18 failing endpoints at 8.0 ns to fix with at most 4% of the instances touched, and four mutants that the bench does not catch: two in the bank holding register, one in a branch of the loader that a marked word never takes, and one level bit of the gray stage (the bars are met). Hold at the fast corner keeps only 6 ps. The hand-off target `make handoff` has not been run to completion.
 
 ## Layout of the repository
 
