@@ -10,7 +10,7 @@ STAMP := python3 scripts/stamp.py
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 YOSYS := TMPDIR=/tmp yosys
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 SIGNOFF := signoff run signoff/demura.toml -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 

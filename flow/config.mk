@@ -4,7 +4,10 @@
 export DESIGN ?= demura
 export DESIGN_JSON ?= design.json
 export BUILD ?= build/$(DESIGN)
-export THREADS ?= 4
+# Placement, clock tree and routing give different layouts at different thread counts, so the physical stages
+# run at the count that the signed-off layout was built with; THREADS sets only the sign-off command's jobs
+export FLOW_THREADS := 8
+export THREADS ?= 8
 
 # Empty keeps the RTL's PLANES; the size study sets 4 or 6
 export PLANES ?=

@@ -16,7 +16,7 @@ define run_stage
 endef
 
 PHYSICAL_SCRIPTS := flow/stages.mk flow/common.tcl flow/config.mk
-PHYSICAL_SETTINGS := PERIOD=$(PERIOD) THREADS=$(THREADS) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
+PHYSICAL_SETTINGS := PERIOD=$(PERIOD) THREADS=$(FLOW_THREADS) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
 
 # Stages follow the contents of their inputs through stamps, not file dates
 $(eval $(call stamp_rule,floorplan,$(SYNTH_NETLIST) $(PHYSICAL_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan.py,$(PHYSICAL_SETTINGS)))

@@ -72,3 +72,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_clock"
 min = 2.0
+
+# Outline frozen at RTL freeze: core 2370.72 x 1186.92 um in a die of 2390.88 x 1209.60 um, 2:1 at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2892100
