@@ -25,7 +25,9 @@ $(STAMPS)/$(1): $(2) FORCE
 	@$$(STAMP) $$@ $(2) -- $(3)
 endef
 
-.PHONY: all synth breakdown place early bench scan handoff model fourstate signoff signoff-signoff signoff-scan signoff-fourstate signoff-floorplan signoff-endpoints ci ci-model ci-fourstate ci-bench ci-place ci-early ci-floorplan clean FORCE
+.PHONY: all synth breakdown place early bench scan handoff model fourstate signoff signoff-signoff signoff-eco-signoff \
+  signoff-scan signoff-eco-scan signoff-fourstate signoff-floorplan signoff-eco-floorplan signoff-endpoints signoff-parasitics \
+  ci ci-model ci-fourstate ci-bench ci-eco-config ci-place ci-early ci-floorplan clean FORCE
 all: place
 
 # Synthesis
@@ -54,6 +56,9 @@ include flow/stages.mk
 
 place: $(BUILD)/4_place.odb
 	$(call check_sdc,/dev/null $(wildcard $(LOGS)/*.log))
+
+# Timing ECO to 8.0 ns on the base's final database
+include eco/eco.mk
 
 # Sign-off
 bench:
@@ -84,39 +89,60 @@ model:
 fourstate:
 	tests/fourstate/run.sh
 
-# Whole sign-off of the base revision: every stage to GDS, the sign-off command, then the project's own checks
-# on the final layout. Each step runs even when an earlier one failed, and any failure fails the target.
-SIGNOFF_STEPS := signoff scan fourstate floorplan endpoints
+# Whole sign-off of both revisions: the base to GDS, the ECO rounds on its final database, the sign-off
+# command on each (side by side, the base's while the ECO rounds run), then the project's own checks on both
+# final layouts, and the hand-off views once everything has passed. Each step runs even when an earlier one
+# failed, its result is a line of signoff.txt, and any failure fails the target.
+SIGNOFF_JOBS := 7
+OWN_STEPS := scan eco-scan fourstate floorplan eco-floorplan endpoints parasitics
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
 signoff: $(BUILD)/final.gds $(BUILD)/reports/power_sources.toml
 	@mkdir -p $(BUILD); : > $(BUILD)/signoff.txt
-	@for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory signoff-$$step; then result=passed; else result=failed; fi; \
-	  echo "$$step $$result" | tee -a $(BUILD)/signoff.txt; \
-	done
-	@! grep -q failed $(BUILD)/signoff.txt
+	@$(MAKE) --no-print-directory -j2 signoff-step-signoff signoff-step-eco-signoff
+	@for step in $(OWN_STEPS); do $(MAKE) --no-print-directory signoff-step-$$step; done
+	@if grep -q failed $(BUILD)/signoff.txt; then echo "hand-off views not written"; exit 1; fi
+	@$(MAKE) --no-print-directory handoff-both
+
+signoff-step-%:
+	@if $(MAKE) --no-print-directory signoff-$*; then result=passed; else result=failed; fi; \
+	  echo "$* $$result" | tee -a $(BUILD)/signoff.txt
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 signoff-signoff:
-	$(SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run signoff/demura.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
+signoff-eco-signoff: eco
+	signoff run signoff/demura_eco.toml -j $(SIGNOFF_JOBS) -D base=$(BUILD) -D eco=$(ECO_BUILD) \
+	  -D odb=$(ECO_BUILD)/final.odb $(SIGNOFF_FLAGS)
 
 signoff-scan:
 	tests/scan/run.sh $(BUILD)/final.odb
 
+signoff-eco-scan:
+	tests/scan/run.sh $(ECO_BUILD)/final.odb
+
 signoff-fourstate: fourstate
+
+signoff-floorplan:
+	python3 scripts/check_floorplan.py --odb $(BUILD)/final.odb
+
+signoff-eco-floorplan:
+	python3 scripts/check_floorplan.py --odb $(ECO_BUILD)/final.odb
 
 # The ECO's work list, from the parasitics that the sign-off run extracted
 signoff-endpoints:
 	BUILD=$(BUILD) SIGNOFF_DIR=build/signoff/demura $(OPENROAD) scripts/eco_endpoints.tcl
 
-signoff-floorplan:
-	python3 scripts/check_floorplan.py --odb $(BUILD)/final.odb
+# The ECO judged its rounds with its own extraction: it must equal sign-off's on both final layouts
+signoff-parasitics:
+	scripts/same_spef.sh $(ECO_BUILD)/round0/eco.spef build/signoff/demura/parasitics/typ_1p20V_25C.spef
+	scripts/same_spef.sh $(ECO_BUILD)/final.spef build/signoff/demura_eco/parasitics/typ_1p20V_25C.spef
 
 # CI: each step runs even when an earlier one failed, and its result is a line of ci.txt
-CI_STEPS := model fourstate bench place early floorplan
+CI_STEPS := model fourstate bench eco-config place early floorplan
 ci:
 	@mkdir -p $(BUILD); : > $(BUILD)/ci.txt
 	@for step in $(CI_STEPS); do \
@@ -129,6 +155,8 @@ ci-model: model
 ci-fourstate: fourstate
 ci-bench: bench
 ci-place: place
+ci-eco-config:
+	signoff validate signoff/demura_eco.toml
 
 # These judge what ci-place left and build nothing themselves
 ci-early:
@@ -140,6 +168,6 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py
 
 clean:
-	rm -rf $(BUILD) build/signoff_bench build/signoff_early
+	rm -rf $(BUILD) $(ECO_BUILD) build/signoff_bench build/signoff_early
 
 FORCE:
