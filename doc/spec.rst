@@ -435,3 +435,32 @@ the gray stage and the rest in registers, loader, timing and register file.
 The horizontal array has 2 x ``PLANES`` x 4 = 40 products of 12 x 13 bits,
 the vertical stage 4 x ``PLANES`` = 20 products of 12 x 8 bits and the gray
 stage 6 products of 10 x 16 bits and 6 of 12 x 11 bits.
+
+ECO to 125 MHz
+--------------
+
+The 125 MHz revision is made from the signed-off base database by a timing
+ECO, not by a new run of the flow. The RTL, the flow's scripts and the base's
+logic and clock tree stay as they are, so ``make`` rebuilds the base exactly,
+and ``make eco`` then applies the rounds in ``eco/`` to its final database.
+
+A round may resize cells, add buffers or clone drivers, and move standard
+cells. It never touches the clock tree (its buffers, gates and nets), the
+macros, the pins, the power grid or the outline, and registers keep their
+size, since their clock pins sit on clock nets. Filler is taken out and put
+back only where cells changed, and only the nets of changed cells are
+rerouted. Over all rounds at most 4% of the base's logic instances may be
+added, removed, resized or moved. Filler, decap and tap cells are counted
+apart, since they carry no logic.
+
+Each round is timed with an extraction that equals the sign-off's, and is
+proved equivalent to the base's synthesis netlist with its logic, clock tree,
+ports, pins and outline unchanged (``signoff run signoff/demura_eco.toml
+--only frozen,equiv``). The ECO revision has its own sign-off configuration,
+``signoff/demura_eco.toml``, with the same limits, ``clk`` at 8.0 ns, the
+same uncertainty and port shares, and the base's final database as its
+frozen start.
+
+One round closed 8.0 ns. It resized 36 cells on the vertical stage's weight
+and row-select fan-out trees and on the carry-save gates behind them, 0.05%
+of the instances, as the run record "Timing ECO to 125 MHz" describes.

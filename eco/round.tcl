@@ -83,6 +83,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+set channel [open $round_dir/changes.txt w]
+foreach inst $changed {
+  set name [$inst getName]
+  set before [expr {[dict exists $start $name] ? [lindex [dict get $start $name] 0] : "new"}]
+  puts $channel "$name $before [[$inst getMaster] getName]"
+}
+close $channel
+
 # Filler out only where cells changed
 # Fillers in each changed cell's row, from 10 um left of it to 10 um past its new right edge
 set dbu [$block getDbUnitsPerMicron]

@@ -22,7 +22,8 @@ def verdict(folder):
     report = folder / "signoff" / "report.json"
     if not report.is_file():
         return "not run"
-    return json.loads(report.read_text()).get("verdict", "unread")
+    checks = json.loads(report.read_text()).get("checks", {})
+    return ", ".join(checks.get(name, {}).get("status", "not run") for name in ("frozen", "equiv"))
 
 
 def main():

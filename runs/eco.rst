@@ -1,0 +1,115 @@
+Timing ECO to 125 MHz
+=====================
+
+The 125 MHz revision is the signed-off base database with a cell-only ECO.
+``make eco`` reads the base's ``final.odb`` and writes each round into a
+folder of its own under ``build/demura_eco``. The scripts are in ``eco/``:
+``round.tcl`` does the physical work of a round, ``roundN.tcl`` holds the
+round's own changes, ``extract.tcl`` and ``timing.tcl`` measure the result,
+and ``count.py`` counts the instances touched.
+
+Starting point
+--------------
+
+The base was rebuilt from an empty folder by one ``make signoff`` (run f4).
+Its synthesis netlist, placed DEF, routed and final databases and final DEF
+are byte for byte those of run f3, so cell count, wire length and slacks are
+f3's (66,331 cells, setup +0.045 ns at 8.2815 ns, hold +0.006 ns at the fast
+corner). The GDS files differ only in their time stamps.
+
+At 8.0 ns the base has 18 failing endpoints at the slow corner::
+
+    round 0: setup WNS -0.237 ns, TNS -1.353 ns (slow), hold WNS 0.006 ns (fast)
+
+Parasitics
+----------
+
+The ECO judges every round with its own OpenRCX extraction
+(``eco/extract.tcl``): the kit's rules, the technology LEF's cut resistances
+(the flow's ``setRC.tcl`` leaves a tenth of them in the database), and the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. On the
+base it gives the sign-off run's SPEF exactly, all 65,331 nets, with only the
+``*DATE`` line different::
+
+    scripts/same_spef.sh build/demura_eco/round0/eco.spef build/signoff/demura/parasitics/typ_1p20V_25C.spef
+    same extraction: ... (65331 nets)
+
+Since the parasitics are the same file and the timer is the same, the worst
+slack and the 50 worst endpoints at 8.0 ns agree with sign-off's exactly, not
+only within 20 ps. The flow's own extraction in ``flow/finish.tcl`` reads the
+vias at a tenth of their resistance, which is why run f1's flow figures were
+0.40 ns better than sign-off's. ``make signoff`` repeats the comparison on the
+ECO's final layout. ``same_spef.sh`` was seen to fail on the slow-corner SPEF
+against the typical one, whose capacitance units differ.
+
+Failing paths at 8.0 ns
+-----------------------
+
+All 18 failing endpoints are pipeline registers of the multiplier arrays:
+
+====================================  ===========================  =========
+launch                                capture                      endpoints
+====================================  ===========================  =========
+vertical stage ``weight``             vertical ``mid_rows_v2``     8
+vertical stage ``weight_neg``         vertical ``mid_rows_v2``     4
+window ``row_select``                 vertical ``mid_rows_v2``     4
+horizontal window value               horizontal ``mid_rows_p2``   2
+====================================  ===========================  =========
+
+The paths share one shape. A weight or select register fans out to every
+plane's Booth rows through a tree of four or five buffers, most of them of
+size 1 or 2, which takes 2.5 to 3.6 ns at slews of 0.4 to 0.9 ns. The
+worst path then has one or two single-size gates that drive long wires in the
+carry-save chain (a ``nor4_2`` at 0.77 ns of slew, a ``nor2_1`` at 0.51 ns).
+The launching registers are clocked 0.3 to 0.46 ns after the capturing ones,
+since they sit behind the vertical stage's clock gate, but the clock tree is
+frozen. No path is an SRAM read or a port path.
+
+Round 1
+-------
+
+Both classes have the same cure: a stronger cell on the slow net. Round 1
+(``eco/round1.tcl``) runs OpenROAD's setup repair with size-up moves only
+and a margin of 0.1 ns, with macros, registers and every clock tree cell set
+``dont_touch``. Sizing adds no net, so the extracted wires stay valid while
+the repair works, and its estimate after the round (+0.038 ns) was within
+1 ps of the extraction of the rerouted result.
+
+The round then takes out the fillers within 10 um of each resized cell in its
+row, legalizes with every other cell locked, destroys the wires of the 80 nets
+on a changed cell, and routes them with incremental global and detailed
+routing. The router finished with no violation, and the antenna check found
+none. Fillers go back into the gaps after routing.
+
+=======  ===================================================  =========
+class    cells resized                                        count
+=======  ===================================================  =========
+fan-out  ``buf_1`` to ``buf_2`` (17), ``buf_2`` to ``buf_4``  29
+         (5), ``buf_4`` to ``buf_8`` (3), inverters (4)
+gates    ``nor2``, ``a21oi``, ``nor3`` from size 1 to 2       7
+=======  ===================================================  =========
+
+Rounds
+------
+
+``eco/table.py`` writes this table from each round's reports; the counts are
+against the base's 66,341 logic instances (macros included, filler, decap and
+tap cells counted apart)::
+
+    round  WNS ns  TNS ns  hold ns  added  removed  resized  moved  filler +/-  touched  total  total %  frozen, equiv
+     base  -0.237  -1.353    0.006      0        0        0      0       +0/-0        0      0     0.00              -
+        1   0.039   0.000    0.007      0        0       36      0   +266/-272       36     36     0.05     pass, pass
+
+WNS, TNS and hold are at 8.0 ns, setup at the slow corner and hold at the fast
+one. "frozen, equiv" is ``signoff run signoff/demura_eco.toml --only
+frozen,equiv`` on the round's database: logic, clock tree, ports, pins, pin
+order and outline unchanged against the base's final database, and the
+netlist equal to the base's synthesis netlist (5,323 registers, 98 outputs and
+1,240 macro inputs proved). Its own count gives 36 cells resized, 5 of them
+also moved by the legalizer, and 88 nets rerouted, 8 more than the round
+destroyed, since the router also moves neighbours. ``count.py`` checks that
+all ten macros are where the base put them, and was seen to fail on a copy of
+the database with one macro moved by 0.48 um.
+
+One round met the target, so no second attempt was needed. The setup margin
+left at 8.0 ns is 39 ps and the hold margin at the fast corner 7 ps.
