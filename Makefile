@@ -72,15 +72,63 @@ SCAN_DATABASE ?= $(BUILD)/4_place.odb
 scan: $(SCAN_DATABASE)
 	tests/scan/run.sh $(SCAN_DATABASE)
 
-# Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and Liberty at the slow and fast corners
-HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/final.gds $(BUILD)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl > $(LOGS)/10_handoff_slow.log 2>&1
-	HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl > $(LOGS)/10_handoff_fast.log 2>&1
-	cp $(BUILD)/final.gds $(HANDOFF)/demura.gds
-	cp $(BUILD)/final.spef $(HANDOFF)/demura.spef
-	@ls $(HANDOFF)
+# Hand-off views of one revision, from its routed database and GDS, each view read back in a session of its own.
+# The base revision is the default; handoff-both also writes the ECO revision's at 8.0 ns from $(ECO_BUILD).
+HANDOFF_ODB ?= $(BUILD)/final.odb
+HANDOFF_GDS ?= $(BUILD)/final.gds
+HANDOFF_PERIOD ?= 8.2815
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 3
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+export HANDOFF_ODB HANDOFF_PERIOD HANDOFF_DIR
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_VIEWS := demura.gds demura.lef demura.v demura_pwr.v demura_scan.json \
+  $(foreach corner,$(HANDOFF_CORNERS),demura_$(corner).spef demura_$(corner).lib demura_func_$(corner).sdc demura_shift_$(corner).sdc)
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_STA := sta -no_init -exit
+
+# command, log name
+handoff_run = $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+# Unmatched objects are only warnings, in OpenSTA's words as well as OpenROAD's
+HANDOFF_UNMATCHED := (WARNING STA-[0-9]+\]|Warning [0-9]+:) .*(not found|no valid objects)
+
+handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
+	rm -rf $(HANDOFF_DIR)/work $(HANDOFF_DIR)/checks $(HANDOFF_LOGS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	mkdir -p $(HANDOFF_LOGS)
+	cp -p $(HANDOFF_GDS) $(HANDOFF_DIR)/demura.gds
+	$(call handoff_run,$(HANDOFF_OPENROAD) flow/handoff.tcl,views)
+	python3 flow/handoff_lef.py $(HANDOFF_DIR)/work/demura_abstract.lef $(HANDOFF_DIR)/demura.lef
+	for corner in $(HANDOFF_CORNERS); do for mode in func shift; do \
+	  export HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode; \
+	  $(call handoff_run,$(HANDOFF_OPENROAD) flow/handoff_timing.tcl,timing_$${mode}_$$corner); \
+	done; done
+	$(call handoff_run,python3 flow/handoff_scan.py $(HANDOFF_ODB) $(HANDOFF_DIR)/demura_func_$(firstword $(HANDOFF_CORNERS)).sdc \
+	  $(HANDOFF_DIR)/demura_shift_$(firstword $(HANDOFF_CORNERS)).sdc $(HANDOFF_DIR)/demura_scan.json,scan)
+	$(call handoff_run,$(HANDOFF_OPENROAD) scripts/handoff_check_lef.tcl,check_lef)
+	$(call handoff_run,klayout -b -r scripts/handoff_check_gds.py -rd view_dir=$(HANDOFF_DIR),check_gds)
+	for corner in $(HANDOFF_CORNERS); do \
+	  export CHECK_CORNER=$$corner; \
+	  for mode in func shift; do \
+	    export CHECK_MODE=$$mode; \
+	    $(call handoff_run,$(HANDOFF_STA) scripts/handoff_check_lib.tcl,check_lib_$${mode}_$$corner); \
+	  done; \
+	  $(call handoff_run,$(HANDOFF_STA) scripts/handoff_check_netlist.tcl,check_netlist_$$corner); \
+	done
+	! grep -E -H '$(HANDOFF_UNMATCHED)' $(HANDOFF_LOGS)/*.log
+	python3 flow/handoff_compare.py $(HANDOFF_DIR) $(HANDOFF_CORNERS) --table $(HANDOFF_DIR)/checks/comparison.rst
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "missing or empty view: $$view"; exit 1; }; \
+	done
+	@for log in $(HANDOFF_LOGS)/check_*.log; do echo "$$(basename $$log .log): $$(tail -n 1 $$log)"; done
+	@echo "hand-off views of $(HANDOFF_ODB) at $(HANDOFF_PERIOD) ns in $(HANDOFF_DIR)"
+
+# Both revisions, each in its own build folder
+.PHONY: handoff-both
+handoff-both: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_BUILD)/final.odb HANDOFF_GDS=$(ECO_BUILD)/final.gds \
+	  HANDOFF_PERIOD=8.0 HANDOFF_DIR=$(ECO_BUILD)/handoff
 
 # Project checks beside the sign-off command
 model:

@@ -137,20 +137,89 @@ to those pins adds to it, so the chip must budget its own share on top of that
 Hand-off views
 --------------
 
-The Makefile builds the views of each revision from a checkout. None of them
-is kept in the repository.
+``make handoff`` writes the views of the base revision into
+``build/demura/handoff``, and ``make handoff-both`` also writes those of the
+ECO revision into ``build/demura_eco/handoff``. Another routed database can be
+given with ``HANDOFF_ODB``, ``HANDOFF_GDS``, ``HANDOFF_PERIOD`` and
+``HANDOFF_DIR``. The two revisions use the same file names, so the chip can
+exchange one set for the other. None of the views is kept in the repository.
 
-=========  ==================================================================
-view       contents
-=========  ==================================================================
-GDS        the full layout, with the SRAM macros merged
-LEF        the abstract: outline, pins, TopMetal1 supply pins, obstructions
-           on Metal1 to Metal5
-Liberty    timing model of the block at slow_1p08V_125C and fast_1p32V_m40C
-netlist    gate-level Verilog of the final layout
-SPEF       parasitics extracted from the final layout, at both corners
-SDC        the block's constraints for the ``func`` and ``shift`` modes
-=========  ==================================================================
+==============================  ==============================================
+file                            contents
+==============================  ==============================================
+``demura.gds``                  the full layout with the SRAM macros merged,
+                                top cell ``demura``, 2390.88 x 1209.60 um
+``demura.lef``                  the abstract: signal pins on Metal2 (south
+                                edge) and Metal3 (west and east edges),
+                                ``VDD`` and ``VSS`` as 47 TopMetal1 straps
+                                each, obstructions on Metal1 to Metal5 over
+                                the whole outline
+``demura.v``                    gate netlist for simulation and timing, without
+                                filler cells (antenna diodes stay, as the SPEF
+                                has them)
+``demura_pwr.v``                gate netlist of every cell with its supply
+                                connections, for the chip's LVS
+``demura_CORNER.spef``          parasitics of the final layout
+``demura_CORNER.lib``           timing model of the block in the ``func`` mode
+``demura_MODE_CORNER.sdc``      the block's constraints of ``func`` and
+                                ``shift``, with plain port delays
+``demura_scan.json``            the 9 chains in shift order with their length
+                                and clock, the scan ports, and the values of
+                                ``scan_en`` and ``test_mode`` in each mode
+==============================  ==============================================
+
+``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+The kit's extraction rules have a single nominal corner, with no separate
+minimum or maximum. One extraction therefore serves all three, and as in the
+sign-off the slow corner takes 1.12 times its capacitance and the fast corner
+0.88 times (the SPEF's ``C_UNIT``). The SRAM macros of the fast model use the
+kit's view at -55 C, the nearest it has.
+
+Each timing model is written with only its own corner loaded, so the fast
+model carries the fast clock-to-output (1.42 ns at the pixel outputs, against
+3.32 ns at the slow corner). The models are written with no driving cell and
+no load at the ports, since OpenSTA would count them into the arcs, so the
+chip's own drivers and loads add to them. Note that OpenSTA writes a model
+without on-chip variation. The chip's derates apply to the clock-to-output
+arcs, which are delays, but not to the setup and hold arcs, which are checks.
+With the 5% derates of the sign-off, the block's own setup and hold figures at
+the input ports are up to 0.31 ns (setup) and 0.14 ns (hold) higher than the
+model's at the slow corner, and up to 0.11 and 0.06 ns at the fast corner. The
+chip must keep this margin at the block's inputs, or time them against the
+delivered SDC, whose budgets were signed off with the derates.
+
+Port delays in the SDC
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints count each port budget from the mean clock arrival at
+its registers. During the sign-off they are written against a reference
+register, the one nearest the mean arrival of the tree, and the timer takes
+that register's late clock arrival for a ``-max`` delay and its early arrival
+for a ``-min`` delay. The delivered SDC gives the same budgets as plain
+numbers against the clock port: the specification's share of the period plus
+that arrival for an input, and the share minus the arrival for an output. The
+arrival changes with the corner, so every corner has its own SDC. For example,
+at the slow corner of the base revision ``clk`` arrives at the reference
+register 2.380 ns (late) and 2.153 ns (early) after the edge at the ``clk``
+pin, which gives:
+
+==================  ====================  ====================================
+ports               delay                 derivation
+==================  ====================  ====================================
+``pix_in_*``        ``-max 6.1064``       0.45 x 8.2815 + 2.3797
+``pix_in_*``        ``-min 2.1531``       0 + 2.1531
+``pix_out_*``       ``-max 0.9329``       0.40 x 8.2815 - 2.3797
+``pix_out_*``       ``-min -2.1531``      0 - 2.1531
+``knot_*`` inputs   ``-max 6.5205``       0.50 x 8.2815 + 2.3797
+==================  ====================  ====================================
+
+The arrivals are measured on the final layout and its parasitics with no
+driving cell on the clock ports, because the chip's tree drives them. The
+sign-off drives them through a ``sg13g2_buf_4``, which adds 0.26 ns to the
+slow corner's mean arrival (2.515 ns against 2.266 ns), so its numbers
+against the port are larger by that much while the budgets at the registers
+are the same. Each SDC states its arrivals and the reference register in a
+comment.
 
 ECO revision at 125 MHz
 -----------------------

@@ -1,20 +1,61 @@
-# Hand-off views of the final layout: abstract LEF, netlist, SDC and one
-# Liberty timing model for the corner named by HANDOFF_CORNER
-# Each corner is written in a session of its own, since with several corners
-# loaded the fast model takes the slow corner's clock-to-output.
-set design_input $::env(BUILD)/final.odb
-source [file dirname [info script]]/common.tcl
+# Hand-off views of a routed database: abstract, netlists and parasitics at every corner
+set view_dir $::env(HANDOFF_DIR)
+file mkdir $view_dir/work
 
-set handoff_dir $::env(BUILD)/handoff
-file mkdir $handoff_dir
-set corner $::env(HANDOFF_CORNER)
-
-read_sdc $::env(SDC_FUNC)
-read_spef -corner $corner $::env(BUILD)/final.spef
-
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/demura.lef
-  write_verilog $handoff_dir/demura.v
-  write_sdc -no_timestamp $handoff_dir/demura_func.sdc
+# The cells' Liberty, through which the netlist writer finds the cells to leave out
+read_liberty $::env(STDCELL_SLOW_LIB)
+read_db $::env(HANDOFF_ODB)
+set block [ord::get_db_block]
+if {[$block getName] ne "demura"} {
+  error "the database holds [$block getName], not demura"
 }
-write_timing_model -scene $corner -library_name demura_$corner $handoff_dir/demura_$corner.lib
+
+# Abstract, finished by flow/handoff_lef.py
+write_abstract_lef -bloat_occupied_layers $view_dir/work/demura_abstract.lef
+
+# Netlists: without filler and decap cells for simulation and timing, with every cell and supply for LVS
+set spacers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend spacers [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $spacers $view_dir/demura.v
+write_verilog -include_pwr_gnd $view_dir/demura_pwr.v
+
+# Parasitics, with the via resistances of the sign-off's extraction
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+# The kit's rules hold one nominal process corner, so one extraction serves
+# every corner. As in sign-off, the slow corner takes 1.12 times its
+# capacitance and the fast corner 0.88 times, through the SPEF's C_UNIT.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set nominal $view_dir/work/demura_nominal.spef
+write_spef $nominal
+
+foreach {corner_name scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88} {
+  set source [open $nominal]
+  set target [open $view_dir/demura_$corner_name.spef w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+      set line "*C_UNIT $scale PF"
+      set scaled 1
+    }
+    puts $target $line
+    if {$scaled || [string match "*NAME_MAP*" $line]} {
+      break
+    }
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  if {!$scaled} {
+    error "no *C_UNIT 1 PF line in the header of $nominal"
+  }
+}
+file delete $nominal

@@ -1,0 +1,164 @@
+Hand-off views of the base revision, run RUN
+============================================
+
+The views were written from a copy of the layout that run f3 signed off
+(``final.odb`` and ``final.gds`` of ``build/demura2``, copied with their dates
+into ``build/handoff_dev``)::
+
+    make handoff HANDOFF_ODB=build/handoff_dev/final.odb HANDOFF_GDS=build/handoff_dev/final.gds \
+      HANDOFF_DIR=build/handoff_dev/base
+
+It took between 3 min 13 s and 3 min 45 s in three runs at three threads: one
+session for the abstract, netlists and parasitics, six for the SDC of each mode
+and corner and the three timing models, then the read-backs. Every figure below
+comes from that database and the parasitics that the run extracted from it, at
+the corner named.
+
+Parasitics
+----------
+
+The kit's rules (``IHP_rcx_patterns.rules``) hold one density model, so they
+have no separate minimum and maximum corner and one extraction serves all
+three. The slow and fast files differ only in their ``C_UNIT`` (1.12 and
+0.88), as in the sign-off. Apart from that line, both are byte for byte the
+parasitics of run f3's sign-off. The via resistances that the sign-off sets
+before extraction did not change the result.
+
+Read-back
+---------
+
+=========================================  ==================================
+check (fresh session each)                 result
+=========================================  ==================================
+abstract in OpenROAD                       289 signal pins, all on an edge,
+                                           equal to the netlists' ports;
+                                           ``VDD`` and ``VSS`` 47 TopMetal1
+                                           straps each; obstructions Metal1
+                                           to Metal5 over 2390.88 x 1209.6 um
+GDS in KLayout                             top cell ``demura``, box and
+                                           boundary equal to the outline
+model and ``func`` SDC in OpenSTA,         worst setup 0.996, 2.119,
+block as the only instance of a top        2.765 ns, hold 0.293, 0.157,
+(slow, typical, fast)                      0.074 ns, no unmatched object
+model and ``shift`` SDC, same top          read clean
+netlist, SPEF and ``func`` SDC in OpenSTA  461 drivers without parasitics,
+(slow, typical, fast)                      none with a load; worst setup
+                                           0.079, 1.953, 2.657 ns, hold
+                                           0.125, 0.071, 0.015 ns
+scan description                           9 chains, 631 to 632 flops on
+                                           ``clk`` and 268 on ``apb_pclk``,
+                                           none inverting; ``scan_en``
+                                           reaches all 5,323 scan flops and
+                                           15 clock gates
+=========================================  ==================================
+
+Each check was seen to fail once on a bad input: the abstract as OpenROAD
+writes it (obstruction on TopMetal1) and one without ``VDD``, the SRAM's GDS
+in place of the block's, an SDC that names ``pixel_in_*``, the fast model
+delivered as the slow one, a SPEF without one loaded net, and a view list
+with a file that is not written (``missing or empty view``).
+
+Model against the block
+-----------------------
+
+The model's figures are its arcs (clock-to-output at the SDC's 10 fF). The
+block's are OpenSTA's on the database with the same corner's SPEF: the path
+delay from the port to the first register plus its setup time minus its clock
+arrival, the hold likewise, and the arrival at the output. Each is the worst
+of its ports.
+
+===============  =========  ===============  ==========  ==========  ==================
+corner           ports      figure           model (ns)  block (ns)  block, 5% OCV (ns)
+===============  =========  ===============  ==========  ==========  ==================
+slow_1p08V_125C  pixel_in   setup            -1.082      -1.083      -0.919
+slow_1p08V_125C  pixel_in   hold             1.814       1.814       1.943
+slow_1p08V_125C  knot_in    setup            0.513       0.513       0.756
+slow_1p08V_125C  knot_in    hold             1.787       1.787       1.923
+slow_1p08V_125C  apb_in     setup            5.409       5.409       5.721
+slow_1p08V_125C  apb_in     hold             0.021       0.021       0.066
+slow_1p08V_125C  pixel_out  clock_to_output  3.320       3.320       3.486
+slow_1p08V_125C  knot_out   clock_to_output  3.609       3.609       3.789
+slow_1p08V_125C  apb_out    clock_to_output  1.252       1.252       1.315
+typ_1p20V_25C    pixel_in   setup            -0.742      -0.742      -0.642
+typ_1p20V_25C    pixel_in   hold             1.184       1.184       1.266
+typ_1p20V_25C    knot_in    setup            0.238       0.238       0.390
+typ_1p20V_25C    knot_in    hold             1.154       1.155       1.240
+typ_1p20V_25C    apb_in     setup            3.115       3.115       3.298
+typ_1p20V_25C    apb_in     hold             0.035       0.035       0.063
+typ_1p20V_25C    pixel_out  clock_to_output  2.089       2.089       2.193
+typ_1p20V_25C    knot_out   clock_to_output  2.260       2.260       2.373
+typ_1p20V_25C    apb_out    clock_to_output  0.784       0.784       0.823
+fast_1p32V_m40C  pixel_in   setup            -0.554      -0.554      -0.485
+fast_1p32V_m40C  pixel_in   hold             0.848       0.848       0.905
+fast_1p32V_m40C  knot_in    setup            0.057       0.057       0.158
+fast_1p32V_m40C  knot_in    hold             0.823       0.823       0.882
+fast_1p32V_m40C  apb_in     setup            1.838       1.838       1.950
+fast_1p32V_m40C  apb_in     hold             0.046       0.046       0.065
+fast_1p32V_m40C  pixel_out  clock_to_output  1.420       1.420       1.491
+fast_1p32V_m40C  knot_out   clock_to_output  1.520       1.520       1.596
+fast_1p32V_m40C  apb_out    clock_to_output  0.525       0.525       0.551
+===============  =========  ===============  ==========  ==========  ==================
+
+The model and the block agree within 1 ps, and the fast model carries the
+fast clock-to-output, since each corner is written alone. The setup of the
+pixel inputs is negative because the clock reaches the input registers about
+2.3 ns after the ``clk`` pin at the slow corner.
+
+Two things first made the model disagree with the block. OpenSTA's
+``write_timing_model`` counts the SDC's ``set_load`` into the clock-to-output
+arcs and then adds the load again along the table's load axis, and it counts
+the input driving cell into the setup and hold arcs. The models are therefore
+written with no driver and no load at any port:
+
+=================================  ======================  ==================
+slow corner                        model with the SDC's    model with a free
+                                   drivers and load        boundary
+=================================  ======================  ==================
+``pixel_out`` clock-to-output      3.369 (block 3.325)     3.320 (block 3.320)
+``apb_out`` clock-to-output        1.299 (block 1.259)     1.252 (block 1.252)
+``pixel_in`` setup, hold           -1.060, 1.796           -1.082, 1.814
+=================================  ======================  ==================
+
+OpenSTA also writes the model without the SDC's derates. The last column
+shows what the chip loses where it times the block's inputs on the model
+alone: up to 0.31 ns of setup and 0.14 ns of hold at the slow corner. The
+integration notes ask the chip to keep that margin or to time the inputs
+against the delivered SDC.
+
+SDC
+---
+
+The delivered SDC gives each port delay as a number against the clock port:
+the budget plus the clock arrival at the register nearest the mean arrival of
+the tree, late for ``-max`` and early for ``-min``. The arrivals are measured
+with no driving cell on the clock ports:
+
+===============  ========================  ========================  ========================
+corner           ``clk`` late, early,      ``apb_pclk`` late,        ``clk`` with the
+                 mean (ns)                 early, mean (ns)          sign-off's ``buf_4``
+===============  ========================  ========================  ========================
+slow_1p08V_125C  2.3797, 2.1531, 2.2664    0.6264, 0.5668, 0.5966    2.6412, 2.3896, 2.5154
+typ_1p20V_25C    1.5348, 1.3886, 1.4617    0.4051, 0.3665, 0.3859
+fast_1p32V_m40C  1.0727, 0.9706, 1.0217    0.2852, 0.2580, 0.2715    1.1524, 1.0427, 1.0975
+===============  ========================  ========================  ========================
+
+With the sign-off's constraints (driving cell on the clock ports, reference
+register) our own session gave the sign-off's worst slacks: setup 0.045 ns
+at the slow corner and hold 0.006 ns at the fast one. With the delivered SDC
+they read 0.079 ns and 0.015 ns, so the block times slightly better from an
+undriven clock pin than behind the sign-off's driver.
+
+A trial with ``HANDOFF_PERIOD=8.0`` on the same database wrote 3.6 ns for the
+pixel input budget (``-max 5.9797``) and gave a worst setup of -0.203 ns at
+the slow corner, as the base layout has before the ECO.
+
+Not checked
+-----------
+
+The ECO revision's views were not written, since its database was not built
+yet. The LVS netlist was only compared port for port with the abstract, not
+run through LVS, and the abstract was read and listed but not placed or
+routed in a top. The ``shift`` SDC was read against the ``func`` model, which
+shows only that it reads. The TopMetal1 via enclosures 0.41 um beyond the
+strap ends are not in the abstract, since TopMetal1 carries only the supply
+pins there.
