@@ -198,3 +198,58 @@ throughput, and the activity for the power run), ``+test=model`` (frames
 against the reference model), ``+test=resets`` (each reset alone and
 together at its minimum length) and ``+test=apb_regs`` (register map,
 ``apb_pstrb`` and PSLVERR).
+
+ECO to 125 MHz
+--------------
+
+Four cases failed when the method of the timing ECO was worked through the
+base's signed-off database and the rules of the late change. Each changed the
+method (rows E1 to E4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The flow's extraction read the first routed layout 0.40 ns better
+       than the sign-off did, because the flow's RC settings leave the cut
+       resistances in the database at a tenth of the technology LEF's. A
+       round sized on it would pass its own timing and fail sign-off.
+     - The ECO extracts each round with the kit's rules, the LEF's cut
+       resistances and the sign-off's capacitance scaling. On the base this
+       gives the sign-off's SPEF exactly.
+     - ``make signoff`` compares the ECO's extraction with the sign-off's on
+       both final layouts; the run record of the timing ECO
+   * - E2
+     - serious
+     - Hold keeps 6 ps at the fast corner. Buffers added or cells moved on
+       short paths, or any change to the clock tree, can break it, and a hold
+       repair then counts against the 4%.
+     - Round 1 only resizes cells on setup paths, with the clock tree and
+       the registers fixed, and every round reports hold at the fast corner
+       with its setup.
+     - the round table (hold column) and the ECO's sign-off
+   * - E3
+     - moderate
+     - The setup repair first chose to resize a register. A new register
+       size moves its clock pin, so a clock net would be rerouted, which the
+       rules of the change forbid.
+     - Registers, macros and every cell of the clock tree are set
+       ``dont_touch`` for the repair, and a round stops if a clock net is
+       among the nets to reroute.
+     - ``[frozen]`` clock tree in each round's ``--only frozen,equiv`` run
+   * - E4
+     - moderate
+     - Removing every filler and placing them again changes tens of
+       thousands of instances and lets the legalizer shift cells that the
+       round did not change.
+     - Fillers are removed only in the changed cells' rows, within 10 um of
+       each, the other cells are locked while the changed ones are legalized,
+       and filler is put back only into the gaps.
+     - the round count (``eco/count.py``), which counts filler apart
