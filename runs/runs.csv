@@ -11,3 +11,4 @@ r2,route + sign-off timing (sign-off RC scaling and margins),2350 x 1175,8.2815,
 f1,whole sign-off (make signoff),2370.72 x 1186.92,8.2815,+0.046,0,+0.005,none,0,939487,55.6,,signoff-f1.rst
 f3,whole sign-off: SIGNOFF PASS,2370.72 x 1186.92,8.2815,+0.045,0,+0.006,none,0,939540,55.6,17,signoff-f3.rst
 f4,clean make signoff of the base: SIGNOFF PASS,2370.72 x 1186.92,8.2815,+0.045,0,+0.006,none,0,939540,55.6,17,signoff-f4.rst
+e1,sign-off of the ECO revision (round 1): SIGNOFF PASS,2370.72 x 1186.92,8.0,+0.039,0,+0.007,none,0,939671,55.6,,signoff-e1.rst
