@@ -1,37 +1,46 @@
 # Benson-DMI demura interpolator
 
-The demura interpolator corrects the mura of a QHD LCD panel inside the monitor's timing controller. It takes two 30-bit RGB pixels a clock with DE, HSYNC and VSYNC, interpolates a correction from a 321 x 181 knot grid of signed 8-bit offsets (five gray planes, bicubic Catmull-Rom in space and linear between planes), adds and clips it, and returns the pair exactly 10 clocks later. The knot table streams in every frame and is held in five row banks of SRAM (ten IHP SG13G2 macros). The block is one flat level, `demura`, in IHP SG13G2 at 120.75 MHz, with a cell-only ECO revision at 125 MHz.
+The demura interpolator corrects the mura of a QHD LCD panel inside the monitor's timing controller. It takes two 30-bit RGB pixels a clock with DE, HSYNC and VSYNC, interpolates a correction from a 321 x 181 knot grid of signed 8-bit offsets (five gray planes, bicubic Catmull-Rom in space and linear between planes), adds and clips it, and returns the pair exactly 10 clocks later. The knot table streams in every frame and is held in five row banks of SRAM (ten IHP SG13G2 macros). The block is one flat level, `demura`, in IHP SG13G2. It is delivered in two revisions in the same outline: the base at 120.75 MHz, and a revision at 125 MHz made from the base's routed database by a cell-only timing ECO.
 
-![Routed layout](doc/images/layout.png)
+![Routed layout of the ECO revision](doc/images/layout_eco.png)
 
-*Routed layout (2370.72 x 1186.92 um core): macros in two rows along the north and south edges with their pins towards the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap.*
+*Routed layout of the 125 MHz revision (2370.72 x 1186.92 um core), written by `flow/gds.py` and scaled to 800 pixels with ImageMagick: macros in two rows along the north and south edges with their pins towards the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap.*
 
 ## Targets and results
 
-Figures come from the whole sign-off run f3 (SIGNOFF PASS, on the flow of commit 63f717c, see `runs/signoff-f3.rst`) unless another run is named. Timing is the sign-off command's, on parasitics it extracted from the routed layout.
+Figures come from the sign-off command on extracted parasitics of the final layouts: run f4 for the base (one clean `make signoff` of commit 3b39b38, SIGNOFF PASS, `runs/signoff-f4.rst`) and run e1 for the ECO revision (ECO scripts of commit a62545a on f4's database, SIGNOFF PASS, `runs/signoff-e1.rst`).
 
-| target | specification | measured | run |
+| target | specification | base, 120.75 MHz | ECO, 125 MHz |
 |---|---|---|---|
-| main clock, base | 8.2815 ns (120.75 MHz), slow corner, 5% OCV, 240 ps | setup +0.045 ns | f3 |
-| hold | slow and fast corners, 50 ps | +0.006 ns (fast) | f3 |
-| APB clock | 20 ns, asynchronous | met in both modes | f3 |
-| scan shift | 40 ns | setup +16.5 ns, 9 chains shift clean | f3 |
-| main clock, ECO | 8.0 ns (125 MHz) | -0.237 ns, 18 endpoints failing, before the ECO | f3 |
-| ECO work list | endpoints under 0.28 ns at 8.2815 ns | 17 | f3 |
-| latency, throughput | 10 clocks, 2 pixels a clock | 10, 2.0 (bench) | f3 |
-| static IR drop | 3% per rail | 0.10% (1.16 mV), fed from a 100 um chip grid | f3 |
-| power | | 87.2 mW on the workload, typical corner | f3 |
-| utilization | 56% at 2:1 | 55.6% | f3 |
-| cells | about 33,000 (ceiling 66,000) | 56,927 after synthesis, 66,331 placed | f3 |
-| slew, capacitance, fanout | Liberty and SDC | clean | f3 |
-| DRC, LVS, antenna | clean | clean | f3 |
-| equivalence, gate simulation, coverage, mutants | sign-off bars | pass | f3 |
+| main clock | 8.2815 ns (base), 8.0 ns (ECO); slow corner, 5% OCV, 240 ps | setup +0.045 ns | setup +0.039 ns |
+| hold | slow and fast corners, 50 ps | +0.006 ns (fast) | +0.007 ns (fast) |
+| APB clock | 20 ns, asynchronous | met in both modes | met in both modes |
+| scan shift | 40 ns, full scan | met; 9 chains shift clean | met; 9 chains shift clean |
+| latency, throughput | 10 clocks, 2 pixels a clock | 10, 2.0 (bench) | 10, 2.0 (bench) |
+| static IR drop | 3% per rail | 0.096% (1.16 mV) | 0.100% (1.20 mV) |
+| power | | 87.2 mW on the workload (typical) | 90.2 mW |
+| utilization | 56% at 2:1, outline frozen | 55.6%, die 2,892,008 um2 | 55.6%, same outline |
+| cells | about 33,000 (ceiling 66,000 logic cells) | 56,027 logic cells, 66,331 placed | same; 36 resized |
+| ECO instances touched | at most 4% | | 36 of 66,341 (0.05%), one round |
+| slew, capacitance, fanout | Liberty and SDC | clean | clean |
+| DRC, LVS, antenna | clean | clean | clean |
+| equivalence, frozen design | proved | to RTL and synthesis | to the base's synthesis; logic, clock tree, pins, outline unchanged |
+| gate simulation, coverage, mutants | sign-off bars | pass | pass |
+
+## ECO rounds
+
+| round | fixed | WNS at 8.0 ns | TNS | hold (fast) | added | removed | resized | moved | total touched | frozen, equiv |
+|---|---|---|---|---|---|---|---|---|---|---|
+| base | | -0.237 ns | -1.353 ns | +0.006 ns | | | | | 0 | |
+| 1 | fan-out trees of the vertical stage's weight and row-select registers, carry-save gates on long wires | +0.039 ns | 0 | +0.007 ns | 0 | 0 | 36 | 0 | 36 (0.05%) | pass, pass |
+
+Filler is counted apart (round 1: 272 removed, 266 put back). The counts are `eco/count.py`'s against the base's 66,341 logic instances; the sign-off command's own count adds that 5 of the 36 resized cells were also moved by the legalizer. The run record `runs/eco.rst` gives the causes and the method.
 
 ## What is closed and what is open
 
-The RTL and the outline are frozen. The base revision at 120.75 MHz is **signed off**: run f3 of the sign-off command gave SIGNOFF PASS (30 checks passed, four not applicable), and the project's own checks (scan shift on the final netlist, four-state reset simulation, floorplan check) passed on the same layout. `signoff/pending` is empty. The run before it, f1, had failed only on two SRAM input slews, which the flow now repairs at global route.
+The RTL and the outline are frozen. Both revisions are **signed off**: run f4 gave SIGNOFF PASS for `demura` at 8.2815 ns and run e1 gave SIGNOFF PASS for `demura_eco` at 8.0 ns, in the same outline, with the ECO at 0.05% of the instances touched. The project's own checks passed on the base's final layout in f4. `signoff/pending` is empty.
 
-Open: the ECO to 125 MHz, which has 18 failing endpoints at 8.0 ns to fix with at most 4% of the instances touched, and four mutants that the bench does not catch: two in the bank holding register, one in a branch of the loader that a marked word never takes, and one level bit of the gray stage (the bars are met). Hold at the fast corner keeps only 6 ps. The hand-off target `make handoff` has not been run to completion.
+Open: one `make signoff` of a single commit that builds both revisions, signs both off with `--release` and writes the hand-off views has not yet been run; the ECO's own checks (scan shift, floorplan, extraction against the sign-off's) have so far run only inside such a target. Setup keeps 39 ps and hold 7 ps at 8.0 ns. The timing models that `make handoff` writes carry no on-chip variation, so the chip must keep the block's margin at its inputs or time them against the delivered SDC (doc/integration.rst).
 
 ## Layout of the repository
 
@@ -40,25 +49,27 @@ Open: the ECO to 125 MHz, which has 18 failing endpoints at 8.0 ns to fix with a
 | `rtl/` | SystemVerilog, one module per file; `demura.sv` is the top |
 | `tb/` | self-checking top-level bench |
 | `model/` | bit-exact Python reference model and the generator of the bench's cross-check case |
-| `tests/` | model unit tests, case files, four-state reset simulation, scan shift simulation |
+| `tests/` | model unit tests, case files, four-state reset simulation, scan shift simulation, formal proofs of redundant logic |
 | `constraints/` | SDC by mode (`func`, `shift`) with the period as a variable |
-| `flow/` | Yosys synthesis and OpenROAD stages (Tcl, Python on OpenDB), settings in `flow/config.mk` |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `flow/` | Yosys synthesis and OpenROAD stages (Tcl, Python on OpenDB), settings in `flow/config.mk`, hand-off views |
+| `eco/` | the timing ECO: round script, each round's changes, extraction, timing, instance count |
+| `signoff/` | sign-off configurations of both revisions, the specification's locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
-The project needs these tools on the path: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, jq and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow scripts' platform files in `$FLOW_HOME`.
+The project needs these tools on the path: `signoff` (the sign-off command, which judges every check of both revisions), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys with yosys-abc, Python 3, jq and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 ## Commands
 
 The test command is `bash .ci/run`, which runs `make ci`:
 
 - `signoff run signoff/demura.toml --only lock,design,bench,coverage,mutants` on the sources and bench,
+- `signoff validate` on the ECO's configuration,
 - the flow through placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed database,
 - `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets,
 - the model's unit tests and the four-state reset simulation.
 
-`make signoff` rebuilds every stage to GDS and runs the sign-off command, the scan shift simulation on the final netlist, the four-state simulation and the floorplan check on the final layout; it takes about 90 minutes at `THREADS=8`, most of it in DRC. Other targets: `make synth`, `make place`, `make gds`, `make bench`, `make early`, `make scan`, `make handoff`. Set `THREADS` to change the thread count (runs repeat exactly at a fixed count). `build/` is a scratch folder and may be a link.
+`make signoff` rebuilds the base to GDS, runs the ECO rounds on its final database (`make eco`), runs the sign-off command on both revisions side by side, then the project's own checks on both final layouts (scan shift through every chain, four-state reset simulation, floorplan and utilization check, the ECO's extraction against the sign-off's), and writes the hand-off views of both revisions (`make handoff-both`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make bench`, `make early`, `make scan`, `make handoff`. The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
