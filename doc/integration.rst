@@ -33,7 +33,21 @@ block's clock tree starts. The constraints assume 240 ps of setup and 50 ps
 of hold uncertainty on each clock, and the port budgets of the interface
 document. The Liberty view gives the insertion delay from the ``clk`` pin to
 the port registers, which the chip's tree must balance against its own
-source and sink registers.
+source and sink registers. Measured from the ``clk`` pin with no driver in
+front of it, the mean arrival at the registers is 2.27 ns at the slow corner
+in both revisions, and the registers' arrivals spread over 0.46 ns.
+
+Which revision to use
+---------------------
+
+A panel at 241.5 MHz pixel clock (QHD with reduced blanking) takes the base
+revision's views, signed off at 8.2815 ns. The second panel, whose longer
+horizontal blanking raises the pixel clock to 250 MHz, takes the ECO
+revision's, signed off at 8.0 ns. Both have the same outline, pins, supply
+grid, clock tree and behaviour, so the chip can exchange one set of views for
+the other without changing its floorplan or software. The ECO revision also
+works at 8.2815 ns, but its views are characterized with 8.0 ns budgets at
+the ports.
 
 Resets
 ------
@@ -255,3 +269,39 @@ test, so capture cycles should run at the shift rate.
 
 The ten SRAM macros are not in scan. Their BIST inputs are tied off inside
 the block, so the block gives the chip no test access to them.
+
+APB registers
+-------------
+
+The slave is APB4 with zero wait states and decodes ``apb_paddr[11:2]``.
+Unlisted offsets read 0 and ignore writes. A write to CTRL, LEVEL or GAP
+while a commit or reload is running is refused with ``apb_pslverr``. The fields are in the interface document,
+section Registers.
+
+==========  ============  ====================================================
+offset      register      use
+==========  ============  ====================================================
+0x000       CTRL          ``enable``, ``bypass``, ``commit`` (write 1)
+0x004       STATUS        ``refill_late``, ``knot_misaligned`` (write 1 to
+                          clear), ``commit_pending``, ``primed``
+0x010       LEVEL0 to 4   gray level of each plane, 0x010 to 0x020
+0x030       GAP0 to 3     reciprocal of each level gap, 0x030 to 0x03C
+==========  ============  ====================================================
+
+A configuration takes effect at the first VSYNC leading edge after a commit.
+Software writes the working registers, then CTRL with ``commit`` set, and
+polls STATUS until ``commit_pending`` is 0 before it writes them again.
+
+What the block does not check
+-----------------------------
+
+- The order of the levels and whether each gap matches its levels. Software
+  must write ascending levels and the gaps that the interface document gives.
+- The content of the knot table. Only the mark on row 0, column 0 is checked,
+  and a word count or checksum of the table is the flash loader's task.
+- The video timing minimums. A source that breaks them gives wrong pixels
+  without any status.
+- The order and length of the resets beyond their synchronizers. Shorter
+  resets than the minimums above leave handshakes between the clocks
+  undefined.
+- The SRAM macros, which have no test access from outside the block.
