@@ -25,7 +25,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@$$(STAMP) $$@ $(2) -- $(3)
 endef
 
-.PHONY: all synth breakdown place early bench scan handoff model fourstate signoff signoff-signoff signoff-eco-signoff \
+.PHONY: all synth breakdown place early bench scan handoff model fourstate formal signoff-formal signoff signoff-signoff signoff-eco-signoff \
   signoff-scan signoff-eco-scan signoff-fourstate signoff-floorplan signoff-eco-floorplan signoff-endpoints signoff-parasitics \
   ci ci-model ci-fourstate ci-bench ci-eco-config ci-place ci-early ci-floorplan clean FORCE
 all: place
@@ -137,12 +137,16 @@ model:
 fourstate:
 	tests/fourstate/run.sh
 
+# Proofs that the logic under the surviving mutants changes nothing at the ports
+formal:
+	tests/formal/run.sh
+
 # Whole sign-off of both revisions: the base to GDS, the ECO rounds on its final database, the sign-off
 # command on each (side by side, the base's while the ECO rounds run), then the project's own checks on both
 # final layouts, and the hand-off views once everything has passed. Each step runs even when an earlier one
 # failed, its result is a line of signoff.txt, and any failure fails the target.
 SIGNOFF_JOBS := 7
-OWN_STEPS := scan eco-scan fourstate floorplan eco-floorplan endpoints parasitics
+OWN_STEPS := scan eco-scan fourstate formal floorplan eco-floorplan endpoints parasitics
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
@@ -173,6 +177,8 @@ signoff-eco-scan:
 	tests/scan/run.sh $(ECO_BUILD)/final.odb
 
 signoff-fourstate: fourstate
+
+signoff-formal: formal
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --odb $(BUILD)/final.odb

@@ -253,3 +253,57 @@ method (rows E1 to E4).
        each, the other cells are locked while the changed ones are legalized,
        and filler is put back only into the gaps.
      - the round count (``eco/count.py``), which counts filler apart
+
+Surviving mutants
+-----------------
+
+Three mutants of the sign-off's mutant check survive every bench run,
+because the logic that they change is redundant. Each is proved to change
+nothing at the ports by ``tests/formal/run.sh``. With ``--control`` the
+script runs every proof on a fault that does change the outputs, and each of
+those proofs must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - logic
+     - why the ports cannot see it
+     - proofs
+   * - the bank compare at column 0 (``now.bank == 3'(b)``) in the loader's
+       step for a marked word
+     - A marked word in a loading table always takes the restart branch, so
+       in that step the branch that writes the bank tags by column is never
+       taken.
+     - ``loader_mark_0`` to ``loader_mark_4``, one for each bank
+   * - the reset of ``hold_valid`` in the bank's holding register
+     - The read port is idle in reset, so without the reset a valid bit
+       that was set clears at the first edge of the reset, and the holding
+       register, whose address and data are reset, writes zero into word 0.
+       Only complete rows are read, so word 0 is written again after the
+       reset before any read of it.
+     - ``bank_miter`` (the macro pins agree outside reset) and ``bank_read``
+       (word 0 of bank 0 is written before it is read)
+   * - ``running`` in ``advance && running``, which moves the window on
+     - Without it the window also shifts in lines that do not run, and those
+       lines have no corrected pair. Every corrected line runs from its
+       start, and its window is filled again before its first pair.
+     - ``vstage_pair`` (the vertical stage reads the term as it is),
+       ``window_fill`` and ``window_pair``
+
+Note that the third one rests on the source timing rules of the
+specification. A VSYNC leading edge between an HSYNC leading edge and that
+line's DE would let a corrected line run without the vertical stage, and
+``window_fill`` fails when that rule is dropped. The proofs start from all
+zeros in the functional mode (``scan_en`` and ``test_mode`` at 0). The
+register file's outputs towards ``clk`` and the SRAM outputs are left free,
+which covers everything that the APB side and the macros can give. Each
+proof is decided by abc pdr or by Yosys's equivalence passes, and an
+undecided one fails the script.
+
+The other survivors of run f3 are now caught by directed checks: levels a
+few codes apart with subpixels on every code around them
+(``+test=workload``), a write to bank 4 that meets a read of a line longer
+than 1280 pairs (``+test=knot_first``), and a configuration write at the
+fourth ``apb_pclk`` edge after an APB reset that ended while a reload
+waited (``+test=resets``).

@@ -240,6 +240,10 @@ module demura_tb;
 
   // Stimulus content
 
+  // Pixels of version LEVEL_SWEEP lie within a few codes of the levels of sweep_config.
+  localparam int LEVEL_SWEEP = -1;
+  config_t sweep_config = RESET_CONFIG;
+
   // version 0 is the formula table of the model cross-check
   function automatic logic [47:0] knot_word(input int version, input int row, input int col);
     logic [47:0] word;
@@ -264,8 +268,13 @@ module demura_tb;
 
   function automatic logic [9:0] pixel_value(input int version, input int x, input int y, input int s);
     logic [31:0] h;
+    int value;
     if (version == 0) begin
       return 10'((x * 5 + y * 3 + s * 341 + ((x * y) % 97)) % 1024);
+    end
+    if (version == LEVEL_SWEEP) begin
+      value = int'(sweep_config.level[(x / 24 + y + s) % PLANES]) - 20 + (x + 7 * s + 3 * y) % 24;
+      return 10'((value < 0) ? 0 : (value > 1023) ? 1023 : value);
     end
     h = mix32(version + 32'h1000, x, y, s);
     case (h[4:0])
@@ -369,6 +378,17 @@ module demura_tb;
       cfg.gap[k] = 16'(gap_for(levels[k], levels[k + 1]));
     end
     return cfg;
+  endfunction
+
+  // ascending levels 2 to 15 codes apart, so that a subpixel can lie above
+  // one level and within 16 codes of the one after it
+  function automatic config_t tight_config();
+    int levels[PLANES];
+    levels[0] = rand_range(0, 900);
+    for (int k = 1; k < PLANES; k++) begin
+      levels[k] = levels[k - 1] + rand_range(2, 15);
+    end
+    return make_config(1'b1, 1'b0, levels[0], levels[1], levels[2], levels[3], levels[4]);
   endfunction
 
   // The hardware does not check the order of the levels, so the bracket
@@ -1943,6 +1963,20 @@ module demura_tb;
         fail($sformatf("workload: level set %0d not in effect", k));
       end
     end
+
+    // levels a few codes apart, every subpixel near one of them
+    for (int k = 0; k < 3; k++) begin
+      cfg = (k == 0) ? make_config(1'b1, 1'b0, 592, 600, 608, 616, 624) : tight_config();
+      commit_config(cfg);
+      sweep_config = cfg;
+      f.data_ver = LEVEL_SWEEP;
+      run_frame(f, seed * 100 + 50 + k, 2, vs_index, first_active);
+      wait_video_idle();
+      s = restart_slot[vs_index];
+      if (slot_ncand[s] != 1 || slot_cand[s][0] != cfg || slot_outcome(s) != 0) begin
+        fail($sformatf("workload: close level set %0d not in effect", k));
+      end
+    end
     check_status(1, "workload level sets");
   endtask
 
@@ -2296,6 +2330,7 @@ module demura_tb;
   task automatic test_knot_first();
     bit err;
     frame_t f;
+    line_t line;
     int vs_index;
     int first_active;
     int next_vs;
@@ -2417,6 +2452,41 @@ module demura_tb;
       fail($sformatf("knot_first: %0d words of frame 6 not taken", knot_queue.size()));
     end
     check_status(1, "knot_first frame 6");
+
+    // Frame 7: a mark in the prefetch of line 16, which reads banks 1 to 4.
+    // That line runs on past 1280 pairs, so its reads of column 320 last
+    // until the new table's row 4 is written into bank 4. The later lines
+    // of interval 2 then use that row.
+    clear_status();
+    f = frame_geometry(32, 12, 16, 0);
+    f.data_ver = 107;
+    queue_frame(f, vs_index, first_active);
+    line.len = 56 + 1700 + 24;
+    line.hs_len = 16;
+    line.de_start = 56;
+    line.de_pairs = 1700;
+    line.vs_off = -1;
+    line.vs_len = 3;
+    line.data_ver = 107;
+    queue_line(line);
+    line.len = f.len;
+    line.de_pairs = 32;
+    for (int l = 0; l < 10; l++) begin
+      queue_line(line);
+    end
+    line.de_pairs = 0;
+    queue_line(line);
+    knot_rate(1, 1, 0);
+    knot_rows(211, 0, 0, 4, KNOT_COLS - 1, G_VS, vs_index, 4);
+    knot_rows(212, 0, 0, 4, KNOT_COLS - 1, G_HS, first_active + 16, 2);
+    wait_video_idle();
+    if (misaligned_events != mark_misaligned + 1) begin
+      fail("knot_first: the mark in the prefetch of line 16 was not accepted");
+    end
+    if (!row_done_edge.exists(4) || row_done_edge[4] > hs_edge[first_active + 20]) begin
+      fail("knot_first: row 4 of the new table was not complete at the HSYNC of line 20");
+    end
+    check_status(1, "knot_first frame 7");
   endtask
 
   // an APB reset at each point of a commit: the old or the new set, never a mix
@@ -2699,6 +2769,23 @@ module demura_tb;
     apb_check(ADDR_LEVEL + 12'd4);
     apb_check(ADDR_LEVEL);
     apb_check(ADDR_CTRL);
+
+    // rst_n inside apb_presetn: the reload waits for the APB release and starts
+    // at its 5th apb_pclk edge at the earliest, so a CTRL write sampled at the
+    // 4th is not refused
+    clear_of_edges();
+    apb_presetn = 1'b0;
+    wait_clk(2);
+    pulse_rst_n(rst_min_ns());
+    wait_clk(6);
+    #(apb_rst_min_ns());
+    clear_of_edges();
+    apb_presetn = 1'b1;
+    repeat (3) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_write(ADDR_CTRL, 32'h3, 4'hf, 0, err);
+    apb_check(ADDR_CTRL);
+    wait_commit_idle("reload after both resets");
 
     // random resets, alone and together, while frames run
     wait_clk(RELOAD_BOUND);
