@@ -464,3 +464,14 @@ frozen start.
 One round closed 8.0 ns. It resized 36 cells on the vertical stage's weight
 and row-select fan-out trees and on the carry-save gates behind them, 0.05%
 of the instances, as the run record "Timing ECO to 125 MHz" describes.
+
+Redundant logic
+---------------
+
+Three pieces of logic change nothing that the ports can see, and the mutant
+check of sign-off cannot catch a fault in them. They are the bank compare in
+the loader's step for a marked word, which only the restart branch reaches,
+the reset of the bank holding register's valid bit, and the ``running`` term
+that moves the window on in the vertical stage. The RTL is frozen, so they
+stay. ``tests/formal/run.sh`` proves for each that a fault in it leaves the
+ports unchanged, and the design review lists why.
