@@ -38,9 +38,16 @@ Filler is counted apart (round 1: 272 removed, 266 put back). The counts are `ec
 
 ## What is closed and what is open
 
-The RTL and the outline are frozen. Both revisions are **signed off**: run f4 gave SIGNOFF PASS for `demura` at 8.2815 ns and run e1 gave SIGNOFF PASS for `demura_eco` at 8.0 ns, in the same outline, with the ECO at 0.05% of the instances touched. The project's own checks passed on the base's final layout in f4. `signoff/pending` is empty.
+The RTL and the outline are frozen. Both revisions are **signed off**: run f4 gave SIGNOFF PASS for `demura` at 8.2815 ns (one clean `make signoff` of commit 3b39b38) and run e1 gave SIGNOFF PASS for `demura_eco` at 8.0 ns, in the same outline, with the ECO at 0.05% of the instances touched. `signoff/pending` is empty.
 
-Open: one `make signoff` of a single commit that builds both revisions, signs both off with `--release` and writes the hand-off views has not yet been run; the ECO's own checks (scan shift, floorplan, extraction against the sign-off's) have so far run only inside such a target. Setup keeps 39 ps and hold 7 ps at 8.0 ns. The timing models that `make handoff` writes carry no on-chip variation, so the chip must keep the block's margin at its inputs or time them against the delivered SDC (doc/integration.rst).
+Run f5 (commit 9a137c5, `runs/release-f5.rst`) rebuilt both revisions from an empty folder with one `make signoff`: the base and the ECO came out byte for byte as in f4 and e1, and the project's own checks passed on both final layouts (scan shift through all nine chains, four-state reset simulation, the redundancy proofs, floorplan and utilization). Its sign-off step failed at once because `--release` and `--record` cannot be given together. The checks that the new bench checks move (bench, coverage, mutants, gate simulation, power, IR) then passed on both revisions with the committed record unchanged.
+
+Open:
+
+- The release: `make signoff SIGNOFF_FLAGS=--release` was started in f5's folder at commit b2888ed but had not finished when this README was written, so release 1.0 has not been declared, and the hand-off views of that run have not been written. `make handoff` and `make handoff-both` were run on the f4 and e1 databases and passed (`runs/handoff.rst`).
+- Setup keeps 39 ps and hold 7 ps at 8.0 ns.
+- The timing models carry no on-chip variation, so the chip must keep the block's margin at its inputs or time them against the delivered SDC (doc/integration.rst).
+- Three mutants survive. Each is proved redundant by `tests/formal/run.sh` (doc/design_review.rst).
 
 ## Layout of the repository
 
@@ -72,4 +79,4 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets,
 - the model's unit tests and the four-state reset simulation.
 
-`make signoff` rebuilds the base to GDS, runs the ECO rounds on its final database (`make eco`), runs the sign-off command on both revisions side by side, then the project's own checks on both final layouts (scan shift through every chain, four-state reset simulation, floorplan and utilization check, the ECO's extraction against the sign-off's), and writes the hand-off views of both revisions (`make handoff-both`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make bench`, `make early`, `make scan`, `make handoff`. The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
+`make signoff` rebuilds the base to GDS, runs the ECO rounds on its final database (`make eco`), runs the sign-off command on both revisions side by side, then the project's own checks on both final layouts (scan shift through every chain, four-state reset simulation, floorplan and utilization check, the ECO's extraction against the sign-off's), and writes the hand-off views of both revisions (`make handoff-both`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make bench`, `make early`, `make scan`, `make handoff`. The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
