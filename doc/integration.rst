@@ -182,6 +182,21 @@ file                            contents
                                 ``scan_en`` and ``test_mode`` in each mode
 ==============================  ==============================================
 
+The abstract carries no antenna areas (OpenROAD writes no ``ANTENNAGATEAREA``
+or ``ANTENNADIFFAREA`` for a block's pins), so the chip's router and its
+antenna check cannot see the gates behind the input pins. Read from the base's
+final layout of run f4: 157 of the 182 input ports drive one gate each, a
+port buffer or a hold delay cell within 23 um of the pin; ``clk`` and
+``apb_pclk`` drive their clock trees' first buffers, 727 um and 249 um inside
+the block; the 23 unused ones (``apb_paddr[1:0]``, ``apb_pprot``,
+``apb_pstrb[3:2]``, ``apb_pwdata[31:16]``) drive nothing. A chip net that
+reaches an input pin on a long lower-metal wire can therefore break the
+antenna rule in the chip's GDS while the chip's own check passes. The chip
+places an antenna diode (``sg13g2_antennanp``) beside each used input pin of
+the block, or runs the kit's antenna deck on the merged GDS, where the block's
+gates are seen. Outputs are driven by buffers, whose drains protect the
+chip's wire.
+
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 The kit's extraction rules have a single nominal corner, with no separate
 minimum or maximum. One extraction therefore serves all three, and as in the
@@ -305,3 +320,6 @@ What the block does not check
   resets than the minimums above leave handshakes between the clocks
   undefined.
 - The SRAM macros, which have no test access from outside the block.
+- Metal and active density. The GDS holds filler cells but no metal or
+  active fill, and the sign-off reports that it did not check density. The
+  chip's fill and density check cover the block's area.

@@ -172,3 +172,11 @@ Every view was written and read back, and the models agreed with the block
 within the script's 10 ps at all three corners. At 8.0 ns the ECO's model
 read worst hold 0.294, 0.158 and 0.074 ns at the slow, typical and fast
 corners, and the netlist with its SPEF and SDC 0.128, 0.072 and 0.016 ns.
+
+Release run
+-----------
+
+Run rel1, the clean ``make signoff SIGNOFF_FLAGS=--release`` of commit d15f723
+that gives release 1.0, wrote every view of both revisions as its last step
+and read each back; all checks passed. Its views equal the ones above byte for
+byte, except the GDS and SPEF headers' time stamps (``runs/release-1.0.rst``).

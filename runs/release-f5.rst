@@ -37,3 +37,7 @@ proofs, as it must).
 ``make signoff SIGNOFF_FLAGS=--release`` was then started in the same folder
 at commit b2888ed, which differs from 9a137c5 only in documents. It had not
 finished when this record was written.
+
+That run was stopped with its session before it finished. Release 1.0 comes
+from run rel1, a clean ``make signoff SIGNOFF_FLAGS=--release`` of commit
+d15f723 (``runs/release-1.0.rst``).

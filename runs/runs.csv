@@ -13,3 +13,5 @@ f3,whole sign-off: SIGNOFF PASS,2370.72 x 1186.92,8.2815,+0.045,0,+0.006,none,0,
 f4,clean make signoff of the base: SIGNOFF PASS,2370.72 x 1186.92,8.2815,+0.045,0,+0.006,none,0,939540,55.6,17,signoff-f4.rst
 e1,sign-off of the ECO revision (round 1): SIGNOFF PASS,2370.72 x 1186.92,8.0,+0.039,0,+0.007,none,0,939671,55.6,,signoff-e1.rst
 f5,clean make signoff of both revisions: layouts as f4 and e1; sign-off refused --release with --record,2370.72 x 1186.92,8.0,+0.039,0,+0.007,none,0,939671,55.6,,release-f5.rst
+rel1,release 1.0: clean make signoff --release of the base: SIGNOFF PASS,2370.72 x 1186.92,8.2815,+0.045,0,+0.006,none,0,939540,55.6,17,release-1.0.rst
+rel1,release 1.0: same run, ECO revision: SIGNOFF PASS,2370.72 x 1186.92,8.0,+0.039,0,+0.007,none (incremental),0,939671,55.6,,release-1.0.rst

@@ -8,7 +8,7 @@ The demura interpolator corrects the mura of a QHD LCD panel inside the monitor'
 
 ## Targets and results
 
-Figures come from the sign-off command on extracted parasitics of the final layouts: run f4 for the base (one clean `make signoff` of commit 3b39b38, SIGNOFF PASS, `runs/signoff-f4.rst`) and run e1 for the ECO revision (ECO scripts of commit a62545a on f4's database, SIGNOFF PASS, `runs/signoff-e1.rst`).
+**Release 1.0** is commit d15f723. Its figures come from run rel1, one clean `make signoff SIGNOFF_FLAGS=--release` of that commit from an empty build folder (68 minutes, `runs/release-1.0.rst`): SIGNOFF PASS for `demura` and for `demura_eco` under the release bars, the project's own checks passing on both final layouts, and every hand-off view of both revisions written and read back by the same run. Every figure in the table below is from run rel1. Later commits change documents only.
 
 | target | specification | base, 120.75 MHz | ECO, 125 MHz |
 |---|---|---|---|
@@ -22,6 +22,7 @@ Figures come from the sign-off command on extracted parasitics of the final layo
 | utilization | 56% at 2:1, outline frozen | 55.6%, die 2,892,008 um2 | 55.6%, same outline |
 | cells | about 33,000 (ceiling 66,000 logic cells) | 56,027 logic cells, 66,331 placed | same; 36 resized |
 | ECO instances touched | at most 4% | | 36 of 66,341 (0.05%), one round |
+| wire length, global-route overflow | | 3,925,144 um, none | 3,925,161 um, incremental (no report) |
 | slew, capacitance, fanout | Liberty and SDC | clean | clean |
 | DRC, LVS, antenna | clean | clean | clean |
 | equivalence, frozen design | proved | to RTL and synthesis | to the base's synthesis; logic, clock tree, pins, outline unchanged |
@@ -38,16 +39,21 @@ Filler is counted apart (round 1: 272 removed, 266 put back). The counts are `ec
 
 ## What is closed and what is open
 
-The RTL and the outline are frozen. Both revisions are **signed off**: run f4 gave SIGNOFF PASS for `demura` at 8.2815 ns (one clean `make signoff` of commit 3b39b38) and run e1 gave SIGNOFF PASS for `demura_eco` at 8.0 ns, in the same outline, with the ECO at 0.05% of the instances touched. `signoff/pending` is empty.
+The RTL and the outline are frozen. Release 1.0 (commit d15f723) is **signed off**: run rel1 gave, from an empty build folder with one `make signoff SIGNOFF_FLAGS=--release`,
 
-Run f5 (commit 9a137c5, `runs/release-f5.rst`) rebuilt both revisions from an empty folder with one `make signoff`: the base and the ECO came out byte for byte as in f4 and e1, and the project's own checks passed on both final layouts (scan shift through all nine chains, four-state reset simulation, the redundancy proofs, floorplan and utilization). Its sign-off step failed at once because `--release` and `--record` cannot be given together. The checks that the new bench checks move (bench, coverage, mutants, gate simulation, power, IR) then passed on both revisions with the committed record unchanged.
+    SIGNOFF PASS demura: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS demura_eco: 32 passed; not applicable: levels, faults
 
-Open:
+with the record check passing (every main figure within 2% of `runs/signoff.csv`), scan shift through all nine chains of both layouts, the four-state reset simulation, the redundancy proofs, the floorplan and utilization check on both layouts, the ECO's extraction equal to the sign-off's, and every hand-off view of both revisions written and read back. The layouts are byte for byte those of runs f4 (base) and e1 (ECO). `signoff/pending` is empty.
 
-- The release: `make signoff SIGNOFF_FLAGS=--release` was started in f5's folder at commit b2888ed but had not finished when this README was written, so release 1.0 has not been declared, and the hand-off views of that run have not been written. `make handoff` and `make handoff-both` were run on the f4 and e1 databases and passed (`runs/handoff.rst`).
-- Setup keeps 39 ps and hold 7 ps at 8.0 ns.
-- The timing models carry no on-chip variation, so the chip must keep the block's margin at its inputs or time them against the delivered SDC (doc/integration.rst).
-- Three mutants survive. Each is proved redundant by `tests/formal/run.sh` (doc/design_review.rst).
+Open, each with its reason:
+
+- Setup keeps 39 ps and hold 7 ps at 8.0 ns (hold 6 ps in the base). A chip that times the block flat sees other clock arrivals at its ports than the sign-off's driver gives, so hold at the block's inputs must be judged again there; the block leaves little margin for it.
+- The timing models carry no on-chip variation (OpenSTA writes none), so the chip must keep the block's margin at its inputs or time them against the delivered SDC (doc/integration.rst).
+- The LVS netlist view (`demura_pwr.v`) was compared port for port with the abstract but not run through LVS.
+- The abstract was read back but not placed or routed in a top. It carries no antenna areas; the integration notes ask the chip for a diode beside each used input pin.
+- Under `--release` the sign-off's DRC ran without the kit's extra rules (a release of over 10,000 cells). Runs f4 and e1 ran them on the same layouts (the same final databases) and passed. Density was not checked in any run, and the GDS has no metal fill: that is the chip's.
+- Three mutants survive (17, 96, 104). Each is proved redundant by `tests/formal/run.sh` (doc/design_review.rst).
 
 ## Layout of the repository
 
