@@ -225,3 +225,16 @@ clean:
 	rm -rf $(BUILD) $(ECO_BUILD) build/signoff_bench build/signoff_early
 
 FORCE:
+
+# Estimate of the workload power of one stage's database at the typical corner, for ranking clock trees
+# before routing: POWER_STAGE names the database (5_cts with placement parasitics, 6_grt with the global
+# route's), POWER_ACTIVITY the activity of a sign-off run's workload simulation
+POWER_STAGE ?= 6_grt
+POWER_ACTIVITY ?= build/signoff/demura/activity/activity.tcl
+.PHONY: clock-power
+clock-power:
+	PERIOD=8.2815 POWER_ODB=$(BUILD)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_PARASITICS=$(if $(filter 5_cts,$(POWER_STAGE)),placement,global_routing) \
+	  POWER_REPORT=$(BUILD)/reports/$(POWER_STAGE)_power.txt $(OPENROAD) flow/clock_power.tcl \
+	  > $(BUILD)/logs/$(POWER_STAGE)_power.log 2>&1 || { tail -20 $(BUILD)/logs/$(POWER_STAGE)_power.log; exit 1; }
+	@cat $(BUILD)/reports/$(POWER_STAGE)_power.txt

@@ -25,18 +25,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates at their registers' centre
+# A gate's subtree is built from the gate's output, so a gate left where
+# placement put it, far from its registers, drives a long wire to a subtree
+# spread around a far point. Each gate moves to the centre of the registers
+# it clocks and is legalized there; its enable arrives from a register with
+# nanoseconds to spare.
+set_placement_padding -global -left 1 -right 1
+set gate_log [open $report_dir/cts_gates.txt w]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal]} {
+      lassign [[$sink getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {int($sum_x / $count)}]
+  set y [expr {int($sum_y / $count)}]
+  $inst setLocation $x $y
+  puts $gate_log [format "%s sinks %d moved %.0f um to %.1f %.1f" [$inst getName] $count \
+    [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $gate_log
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
 # Clock trees
 # Liberty's fanout limit of 8 holds on the tree too, so leaf clusters take at
-# most 8 sinks. Clock nets keep the default wire rule, since repair_timing
-# after the tree can stop on the tree's non-default rule (ODB-0445).
+# most 8 sinks. Left to itself the builder picks its leaf buffer once for the
+# whole design, as the smallest buffer that could drive a wire as long as the
+# core, which is the 16x; here the leaves get the 4x, which drives a cluster's
+# 30 to 60 fF, the trunk and its repeaters the 8x and each root the 8x, and
+# no dummy loads are added. Leaves that come out over their slew are upsized
+# below. Clock nets keep the default wire rule, since repair_timing after the
+# tree can stop on the tree's non-default rule (ODB-0445).
 repair_clock_inverters
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_8} \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 \
+  -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -108,17 +151,105 @@ proc capture_registers {inst} {
   return $registers
 }
 
+# Clock buffers over their slew
+# Each clock buffer whose slowest sink sees more than 0.2 ns of slew at the
+# slow corner is upsized one step, 4x to 8x to 16x, and the tree is timed
+# again. 0.2 ns at the slow corner is about 0.13 ns at the typical one, where
+# sign-off holds the registers' clock pins to 0.15 ns.
+set clock_slew_limit 0.2
+proc clock_tree_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set seen [dict create]
+  set nets {}
+  foreach port {clk apb_pclk} {
+    lappend nets [$block findNet $port]
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {![$sink isInputSignal] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp_* $master]} {
+        dict set seen [$inst getName] 1
+        if {[string match sg13g2_buf_* $master]} {
+          lappend buffers $inst
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $buffers
+}
+proc sink_slew {inst} {
+  set worst 0.0
+  foreach sink [[[$inst findITerm X] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      set pin [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set upsized [dict create]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set changed 0
+  foreach inst [clock_tree_buffers] {
+    set master [[$inst getMaster] getName]
+    set next [dict get {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 {}} $master]
+    if {$next ne "" && [sink_slew $inst] > $clock_slew_limit} {
+      replace_cell [get_cells [$inst getName]] $next
+      dict incr upsized "$master>$next"
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  if {$changed == 0} {
+    break
+  }
+}
+puts "clock buffers upsized for slew: $upsized"
+
 # Early SRAM clocks
 # Each macro is clocked about 0.7 ns ahead of the mean of its capture
-# registers. Its clock pin gets a buffer of its own at the pin, fed from the
-# nearest tree net that is early enough by up to one buffer stage. Far trunk
-# nets would load the trunk and slow every register.
+# registers, from the nearest tree net that is early enough by up to one
+# buffer stage and has fewer than 8 sinks. The macro's clock buffer stands
+# beside that net's driver, so the balanced net gains one input pin of 4 fF
+# and keeps Liberty's fanout of 8, and the buffer drives the wire to the
+# macro, up to about 650 um and 160 fF, with about 0.25 ns of slew at the
+# slow corner against the macro's 0.595 ns.
 set sram_skew 0.7
 set buffer_delay 0.25
 set stage_window 0.35
 
 # Arrivals are read from the timing graph, which a first timing run builds
 sta::worst_slack_cmd max
+
+# Spread of the registers' clock arrivals at the slow corner, before and after the macro clocks join
+# (flip-flop clock pins only; the macro clock pins are left out)
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[get_property $pin lib_pin_name] ne "A_CLK"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  format "registers %d earliest %.3f latest %.3f spread %.3f mean %.3f" [llength $arrivals] [lindex $arrivals 0] \
+    [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set tap_report $report_dir/cts_sram_taps.txt
+set channel [open $tap_report w]
+puts $channel "before the macro clocks join: [register_arrivals]"
+close $channel
 set sram_log {}
 foreach entry $srams {
   lassign $entry inst root_name
@@ -150,6 +281,15 @@ foreach entry $srams {
     if {$driver_time > $latest || $driver_time < $latest - $stage_window} {
       continue
     }
+    set sinks 0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks >= 8} {
+      continue
+    }
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$feed eq "NULL" || $distance < $feed_distance} {
@@ -162,7 +302,8 @@ foreach entry $srams {
   }
 
   [$inst findITerm A_CLK] connect $feed
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lassign [[[$feed getFirstOutput] getInst] getLocation] driver_x driver_y
+  set location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
   lappend sram_log [list $inst $mean $count [$feed getName] $location]
 }
 
@@ -177,6 +318,16 @@ foreach entry $sram_log {
   incr index
 }
 estimate_parasitics -placement
+set channel [open $tap_report a]
+puts $channel "after the macro clocks join: [register_arrivals]"
+close $channel
+foreach entry $sram_log {
+  lassign $entry inst mean count feed location
+  sta::redirect_file_append_begin $tap_report
+  report_net -digits 3 $feed
+  report_net -digits 3 [[[$inst findITerm A_CLK] getNet] getName]
+  sta::redirect_file_end
+}
 set channel [open $report_dir/cts_sram_clocks.txt w]
 foreach entry $sram_log {
   lassign $entry inst mean count feed location
