@@ -254,6 +254,79 @@ method (rows E1 to E4).
        and filler is put back only into the gaps.
      - the round count (``eco/count.py``), which counts filler apart
 
+Clock-tree power recovery (release 1.1)
+---------------------------------------
+
+The plan to rebuild the clock trees for power was reviewed against the
+statement of work, the plan and release 1.0's reports, hunting faults across
+the tree, the timing at the corners and the budgets. Each case below was
+checked against the reports, and the method was changed as the table says
+(rows R13 to R17). "Clock trees for power" is the run record of the tree work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R13
+     - serious
+     - The 125 MHz revision keeps the base's tree and clocks it 3.5% faster
+       (release 1.0: 33.57 against 32.45 mW in the clock, 90.24 against
+       87.20 mW in all). A base at 17.8 mW in the clock would leave the
+       revision at 18.4 mW, and no ECO round may touch the tree.
+     - A power goal for each revision, the base's derived from the
+       revision's: clock 17.4 and 18.0 mW, total 73.0 and 75.6 mW.
+     - the ``power_mw`` and ``clock_power_mw`` goals in
+       ``signoff/demura.toml`` and ``signoff/demura_eco.toml``, judged by
+       every sign-off run of each revision
+   * - R14
+     - serious
+     - The worst hold path of 1.0 (+6 ps, fast corner) is a scan hop
+       between two branches that split at the port. 1.0 repaired hold at
+       the tree and at global route only, and lost 45 ps through detailed
+       route. Smaller drivers move more with routed load, and OCV on longer
+       unshared branches costs more.
+     - Trees ranked on hold after detailed route and on hold cells as well
+       as power. The post-route table showed tree A losing 26 ps from global
+       route to sign-off, against 44 ps in 1.0, and a 0.10 ns margin at
+       global route costing 355 hold cells and 0.29 mW for hold already met,
+       so the margin stays at 0.05 ns. The flow repairs hold after detailed
+       route on the sign-off's extraction with a 20 ps margin
+       (``flow/finish.tcl``).
+     - the post-route hold table of each tree in "Clock trees for power",
+       and the sign-off's hold check at the fast corner
+   * - R15
+     - serious
+     - The SRAM clock taps were hung on trunk nets after the tree was
+       balanced, adding 87 to 162 fF to nets that feed most registers; behind
+       a 4x or 8x driver that costs 70 to 140 ps at the slow corner.
+     - Each tap's 4x buffer stands beside the driver of the trunk net that
+       feeds it, so that net gains one input pin, and only a net with fewer
+       than 8 sinks may feed a tap, so the fanout limit of 8 holds.
+     - ``reports/cts_sram_taps.txt`` of each tree build: the registers'
+       clock arrivals before and after the taps join, and the load of each
+       feed and tap net (excerpt in "Clock trees for power")
+   * - R16
+     - serious
+     - A power target missed and listed as pending cannot pass
+       ``--release``, which allows nothing open, so a release with the miss
+       listed has no run behind it.
+     - In that case the release comes from one clean ``make signoff``
+       without ``--release`` (SIGNOFF OPEN with that row alone), and the
+       README says that the release is not signed off at that target.
+     - the release rule in the README's release section
+   * - R17
+     - minor
+     - The plan named the ``apb_pclk`` tree as spread over the die. Its
+       268 flops sit in the south gap and its tree cost 0.6 mW in 1.0.
+     - The changes aim at the gated ``clk`` subtrees and the balancing
+       dummies.
+     - none needed
+
 Surviving mutants
 -----------------
 

@@ -38,8 +38,11 @@ fast_1p32V_m40C, with 5% OCV on cells and nets.
 The base revision is synthesized, placed, clocked and repaired against
 8.0 ns and signed off at 8.2815 ns from the same SDC, because the ECO to
 125 MHz may only resize, add or move standard cells on at most 4% of the
-instances. Every base run records the endpoints with less than 0.28 ns of
-slack at 8.2815 ns, since those are the ECO's work.
+instances. After detailed routing the flow extracts the layout as sign-off
+does and repairs it at 8.2815 ns: nets over their slew or capacitance limit,
+setup by upsizing, and hold at the fast corner, with registers, macros and
+the clock trees left as they are. Every base run records the endpoints with
+less than 0.28 ns of slack at 8.2815 ns, since those are the ECO's work.
 
 ================================  ===========================================
 item                              target
@@ -397,6 +400,56 @@ their stage holds no valid data, so they are off in blanking. The vertical
 stage is gated by its own busy signal, because the prefetch runs in the
 blanking. The window registers load only on their shift enable. The SRAMs are
 not in scan. Their BIST inputs are tied off and ``A_DLY`` is tied to 1.
+
+Clock trees
+-----------
+
+From release 1.1 the clock trees are built for power. Release 1.0 had 16x
+buffers at every level, because the tree builder picks its leaf buffer once
+for the whole design as the smallest that could drive a wire as long as the
+core; its trees took 32.4 of the block's 87.2 mW on the workload. The run
+record "Clock trees for power" gives the reading of that tree and the trees
+tried. The plan of the trees, by level:
+
+=====================  ===================================================
+level                  plan
+=====================  ===================================================
+root                   the ``clk`` port at the middle of the south edge,
+                       then one ``sg13g2_buf_8``
+trunk                  ``sg13g2_buf_8`` at each branch point, with
+                       repeaters at most 100 um apart on long wires
+clock gates            the 15 gates of the RTL (``sg13g2_slgcp_1``), each
+                       moved to the centre of the registers that it clocks;
+                       its subtree is built from its output with the same
+                       buffers
+leaves                 ``sg13g2_buf_4``, each driving a cluster of at most 8
+                       sinks (Liberty's fanout limit) within 60 um, about
+                       30 to 60 fF
+balancing              the builder's delay buffers (``sg13g2_buf_8``); no
+                       dummy loads
+SRAM clock taps        one ``sg13g2_buf_4`` for each macro, beside the
+                       driver of the tree net that feeds it, so that net
+                       gains one input pin; only a net with fewer than 8
+                       sinks may feed a tap, and it is chosen to clock the
+                       macro about 0.7 ns before its capture registers
+``apb_pclk``           the same rules, in the south gap
+=====================  ===================================================
+
+Every clock buffer is built for at most 0.2 ns of slew at its sinks at the
+slow corner (about 0.13 ns at the typical corner, where sign-off allows
+0.15 ns at the registers' clock pins). A buffer whose sinks see more after
+the build is upsized one step (4x to 8x to 16x); 16x buffers therefore stand
+only where a wire needs them. The tap buffers drive their wires to the macros
+(up to about 650 um) with up to 0.35 ns of slew at the slow corner, against
+the macros' 0.595 ns.
+
+Expected, at the slow corner: a mean clock arrival at the registers of about
+2.7 ns from the ``clk`` port, the registers' arrivals spread over about
+0.5 ns (gated and free branches together), and a port skew under 0.2 ns
+against the sign-off's 0.5 ns. Clock power on the workload is held to
+17.4 mW in the base revision and 18.0 mW in the 125 MHz revision, and total
+power to 73.0 and 75.6 mW, as goals of each revision's sign-off
+configuration.
 
 RTL freeze
 ----------

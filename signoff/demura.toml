@@ -27,3 +27,14 @@ sdc = ["constraints/demura_shift.sdc"]
 [[rebuilt]]
 committed = "signoff/demura_sources.toml"
 built = "$build/reports/power_sources.toml"
+
+# Release 1.1: workload power at the typical corner after the clock trees were rebuilt for power.
+# The 125 MHz revision keeps this tree and clocks it 3.5% faster, so these goals are derived from
+# its goals of 18.0 and 75.6 mW.
+[[goal]]
+figure = "power_mw"
+max = 73.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 17.4

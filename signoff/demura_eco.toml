@@ -36,3 +36,12 @@ sdc = ["constraints/demura_shift.sdc"]
 [[rebuilt]]
 committed = "signoff/demura_sources.toml"
 built = "$eco/reports/power_sources.toml"
+
+# Release 1.1: workload power at the typical corner at 8.0 ns, on the base's clock trees
+[[goal]]
+figure = "power_mw"
+max = 75.6
+
+[[goal]]
+figure = "clock_power_mw"
+max = 18.0
