@@ -113,3 +113,27 @@ the database with one macro moved by 0.48 um.
 
 One round met the target, so no second attempt was needed. The setup margin
 left at 8.0 ns is 39 ps and the hold margin at the fast corner 7 ps.
+
+Release 1.1: the same round on the new base
+-------------------------------------------
+
+Release 1.1 rebuilt the base with clock trees built for power and a repair
+on the sign-off's extraction after detailed route (run record "Clock trees
+for power"), so ``make eco`` ran round 1, unchanged, on the new base's final
+database (run r11). At 8.0 ns the new base had 15 failing endpoints, all of
+them ``mid_rows_v2`` registers of the vertical stage behind the same fan-out
+trees as before::
+
+    round 0: setup WNS -0.230 ns, TNS -0.903 ns (slow), hold WNS 0.022 ns (fast)
+
+Round 1 resized 19 cells: fan-out buffers (11 ``buf_1`` to ``buf_2``, 2
+``buf_2`` to ``buf_4``, 2 ``buf_4`` to ``buf_8``), two inverters, one
+``nand2`` and one ``nor2``. It removed 142 fillers, put back 143, rerouted 40
+nets, and passed ``--only frozen,equiv``::
+
+    round  WNS ns  TNS ns  hold ns  added  removed  resized  moved  filler +/-  touched  total  total %  frozen, equiv
+     base  -0.230  -0.903    0.022      0        0        0      0       +0/-0        0      0     0.00              -
+        1   0.096   0.000    0.022      0        0       19      0   +143/-142       19     19     0.03     pass, pass
+
+against the new base's 66,046 logic instances. The sign-off's figures for
+the revision are in the release record of 1.1.

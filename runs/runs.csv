@@ -15,3 +15,7 @@ e1,sign-off of the ECO revision (round 1): SIGNOFF PASS,2370.72 x 1186.92,8.0,+0
 f5,clean make signoff of both revisions: layouts as f4 and e1; sign-off refused --release with --record,2370.72 x 1186.92,8.0,+0.039,0,+0.007,none,0,939671,55.6,,release-f5.rst
 rel1,release 1.0: clean make signoff --release of the base: SIGNOFF PASS,2370.72 x 1186.92,8.2815,+0.045,0,+0.006,none,0,939540,55.6,17,release-1.0.rst
 rel1,release 1.0: same run, ECO revision: SIGNOFF PASS,2370.72 x 1186.92,8.0,+0.039,0,+0.007,none (incremental),0,939671,55.6,,release-1.0.rst
+c1,clock tree A for power (4x leaves; 8x trunk); route; sign-off timing+power+clocks only: 70.24 mW (clock 15.68); setup and electrical fail,2370.72 x 1186.92,8.2815,-0.098,-0.098,+0.019,none,,897745,,,clock-tree-1.1.rst
+c2,clock tree B (repeaters 150 um apart) to global route; flow timing there; power estimate only,2370.72 x 1186.92,8.0,+0.117,0,-0.018,none,,895234,,,clock-tree-1.1.rst
+c3,tree A with 0.10 ns hold margin at global route; route; sign-off timing+power+clocks only: 70.53 mW (clock 15.69),2370.72 x 1186.92,8.2815,-0.099,-0.099,+0.062,none,,903537,,,clock-tree-1.1.rst
+c4,tree A with the post-route repair on the sign-off's extraction; sign-off timing only,2370.72 x 1186.92,8.2815,+0.052,0,+0.022,none,,897792,,,clock-tree-1.1.rst
