@@ -34,8 +34,10 @@ of hold uncertainty on each clock, and the port budgets of the interface
 document. The Liberty view gives the insertion delay from the ``clk`` pin to
 the port registers, which the chip's tree must balance against its own
 source and sink registers. Measured from the ``clk`` pin with no driver in
-front of it, the mean arrival at the registers is 2.27 ns at the slow corner
-in both revisions, and the registers' arrivals spread over 0.46 ns.
+front of it, the mean arrival at the registers is 2.44 ns at the slow corner
+in both revisions of release 1.1 (2.27 ns in release 1.0, whose tree was
+built from 16x buffers), and the registers' arrivals spread over about
+0.5 ns (0.48 ns at the clock-tree stage of run r11).
 
 Which revision to use
 ---------------------
@@ -185,10 +187,10 @@ file                            contents
 The abstract carries no antenna areas (OpenROAD writes no ``ANTENNAGATEAREA``
 or ``ANTENNADIFFAREA`` for a block's pins), so the chip's router and its
 antenna check cannot see the gates behind the input pins. Read from the base's
-final layout of run f4: 157 of the 182 input ports drive one gate each, a
-port buffer or a hold delay cell within 23 um of the pin; ``clk`` and
-``apb_pclk`` drive their clock trees' first buffers, 727 um and 249 um inside
-the block; the 23 unused ones (``apb_paddr[1:0]``, ``apb_pprot``,
+final layout of run r11 (release 1.1): 157 of the 182 input ports drive one
+gate each, a port buffer or a hold delay cell within 22 um of the pin;
+``clk`` drives two buffers of its tree, 95 um and 724 um inside the block,
+and ``apb_pclk`` its tree's first buffer, 252 um inside; the 23 unused ones (``apb_paddr[1:0]``, ``apb_pprot``,
 ``apb_pstrb[3:2]``, ``apb_pwdata[31:16]``) drive nothing. A chip net that
 reaches an input pin on a long lower-metal wire can therefore break the
 antenna rule in the chip's GDS while the chip's own check passes. The chip
@@ -205,15 +207,16 @@ sign-off the slow corner takes 1.12 times its capacitance and the fast corner
 kit's view at -55 C, the nearest it has.
 
 Each timing model is written with only its own corner loaded, so the fast
-model carries the fast clock-to-output (1.42 ns at the pixel outputs, against
-3.32 ns at the slow corner). The models are written with no driving cell and
+model carries the fast clock-to-output (1.45 ns at the pixel outputs, against
+3.59 ns at the slow corner, in release 1.1). The models are written with no driving cell and
 no load at the ports, since OpenSTA would count them into the arcs, so the
 chip's own drivers and loads add to them. Note that OpenSTA writes a model
 without on-chip variation. The chip's derates apply to the clock-to-output
 arcs, which are delays, but not to the setup and hold arcs, which are checks.
 With the 5% derates of the sign-off, the block's own setup and hold figures at
-the input ports are up to 0.31 ns (setup) and 0.14 ns (hold) higher than the
-model's at the slow corner, and up to 0.11 and 0.06 ns at the fast corner. The
+the input ports are up to 0.28 ns (setup) and 0.14 ns (hold) higher than the
+model's at the slow corner, and up to 0.10 and 0.06 ns at the fast corner
+(release 1.1, base revision). The
 chip must keep this margin at the block's inputs, or time them against the
 delivered SDC, whose budgets were signed off with the derates.
 
@@ -228,24 +231,24 @@ for a ``-min`` delay. The delivered SDC gives the same budgets as plain
 numbers against the clock port: the specification's share of the period plus
 that arrival for an input, and the share minus the arrival for an output. The
 arrival changes with the corner, so every corner has its own SDC. For example,
-at the slow corner of the base revision ``clk`` arrives at the reference
-register 2.380 ns (late) and 2.153 ns (early) after the edge at the ``clk``
-pin, which gives:
+at the slow corner of the base revision of release 1.1 ``clk`` arrives at the
+reference register 2.559 ns (late) and 2.315 ns (early) after the edge at the
+``clk`` pin, which gives:
 
 ==================  ====================  ====================================
 ports               delay                 derivation
 ==================  ====================  ====================================
-``pix_in_*``        ``-max 6.1064``       0.45 x 8.2815 + 2.3797
-``pix_in_*``        ``-min 2.1531``       0 + 2.1531
-``pix_out_*``       ``-max 0.9329``       0.40 x 8.2815 - 2.3797
-``pix_out_*``       ``-min -2.1531``      0 - 2.1531
-``knot_*`` inputs   ``-max 6.5205``       0.50 x 8.2815 + 2.3797
+``pix_in_*``        ``-max 6.2856``       0.45 x 8.2815 + 2.5589
+``pix_in_*``        ``-min 2.3152``       0 + 2.3152
+``pix_out_*``       ``-max 0.7537``       0.40 x 8.2815 - 2.5589
+``pix_out_*``       ``-min -2.3152``      0 - 2.3152
+``knot_*`` inputs   ``-max 6.6997``       0.50 x 8.2815 + 2.5589
 ==================  ====================  ====================================
 
 The arrivals are measured on the final layout and its parasitics with no
 driving cell on the clock ports, because the chip's tree drives them. The
-sign-off drives them through a ``sg13g2_buf_4``, which adds 0.26 ns to the
-slow corner's mean arrival (2.515 ns against 2.266 ns), so its numbers
+sign-off drives them through a ``sg13g2_buf_4``, which adds 0.21 ns to the
+slow corner's mean arrival (2.652 ns against 2.437 ns in release 1.1), so its numbers
 against the port are larger by that much while the budgets at the registers
 are the same. Each SDC states its arrivals and the reference register in a
 comment.

@@ -514,9 +514,10 @@ ports, pins and outline unchanged (``signoff run signoff/demura_eco.toml
 same uncertainty and port shares, and the base's final database as its
 frozen start.
 
-One round closed 8.0 ns. It resized 36 cells on the vertical stage's weight
-and row-select fan-out trees and on the carry-save gates behind them, 0.05%
-of the instances, as the run record "Timing ECO to 125 MHz" describes.
+One round closed 8.0 ns. In release 1.1 it resized 19 cells on the vertical
+stage's weight and row-select fan-out trees, 0.03% of the instances (36
+cells, 0.05%, in release 1.0), as the run record "Timing ECO to 125 MHz"
+describes.
 
 Redundant logic
 ---------------

@@ -18,7 +18,11 @@ The 1.0 tree
 ------------
 
 Read from run rel1's final database with ``flow/clock_tree_report.py`` and
-from the sign-off's ``power/instances.tsv``:
+from the sign-off's ``power/instances.tsv``. The per-level report of that
+reading was not kept, and the rel1 folder is gone with its machine, so only
+the counts below are given; the report does not tell the repeaters that
+``-repair_clock_nets`` added from the builder's tree buffers (both carry the
+``clkbuf_`` names), so they are counted together as tree buffers.
 
 - 1,430 ``sg13g2_buf_16``: 747 leaf buffers, 585 tree and trunk buffers, 39
   balancing delay buffers and 59 dummy loads, with 63 ``sg13g2_buf_8`` and

@@ -19,3 +19,5 @@ c1,clock tree A for power (4x leaves; 8x trunk); route; sign-off timing+power+cl
 c2,clock tree B (repeaters 150 um apart) to global route; flow timing there; power estimate only,2370.72 x 1186.92,8.0,+0.117,0,-0.018,none,,895234,,,clock-tree-1.1.rst
 c3,tree A with 0.10 ns hold margin at global route; route; sign-off timing+power+clocks only: 70.53 mW (clock 15.69),2370.72 x 1186.92,8.2815,-0.099,-0.099,+0.062,none,,903537,,,clock-tree-1.1.rst
 c4,tree A with the post-route repair on the sign-off's extraction; sign-off timing only,2370.72 x 1186.92,8.2815,+0.052,0,+0.022,none,,897792,,,clock-tree-1.1.rst
+r11,make signoff SIGNOFF_FLAGS=--record of both revisions (release 1.1 flow): SIGNOFF PASS; 70.23 mW (clock 15.68); renewed runs/signoff.csv,2370.72 x 1186.92,8.2815,+0.052,0,+0.022,none,0,897792,54.1,15,clock-tree-1.1.rst
+r11,same run, ECO revision (round 1: 19 resized): SIGNOFF PASS; 72.68 mW (clock 16.23),2370.72 x 1186.92,8.0,+0.096,0,+0.022,none (incremental),0,897854,54.1,,eco.rst
