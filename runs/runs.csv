@@ -21,3 +21,5 @@ c3,tree A with 0.10 ns hold margin at global route; route; sign-off timing+power
 c4,tree A with the post-route repair on the sign-off's extraction; sign-off timing only,2370.72 x 1186.92,8.2815,+0.052,0,+0.022,none,,897792,,,clock-tree-1.1.rst
 r11,make signoff SIGNOFF_FLAGS=--record of both revisions (release 1.1 flow): SIGNOFF PASS; 70.23 mW (clock 15.68); renewed runs/signoff.csv,2370.72 x 1186.92,8.2815,+0.052,0,+0.022,none,0,897792,54.1,15,clock-tree-1.1.rst
 r11,same run, ECO revision (round 1: 19 resized): SIGNOFF PASS; 72.68 mW (clock 16.23),2370.72 x 1186.92,8.0,+0.096,0,+0.022,none (incremental),0,897854,54.1,,eco.rst
+rel11,release 1.1: clean make signoff --release of f1bbfad: SIGNOFF PASS (power goals met),2370.72 x 1186.92,8.2815,+0.052,0,+0.022,none,0,897792,54.1,15,release-1.1.rst
+rel11,release 1.1: same run, ECO revision: SIGNOFF PASS (power goals met),2370.72 x 1186.92,8.0,+0.096,0,+0.022,none (incremental),0,897854,54.1,,release-1.1.rst
