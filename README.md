@@ -8,7 +8,7 @@ The demura interpolator corrects the mura of a QHD LCD panel inside the monitor'
 
 ## Targets and results
 
-**Release 1.1** is commit f1bbfad. It rebuilds both revisions with clock trees built for power (the specification's section "Clock trees", the run record `runs/clock-tree-1.1.rst`) and keeps every target of release 1.0. Its figures come from run rel11, one clean `make signoff SIGNOFF_FLAGS=--release` of that commit from an empty build folder (111 minutes, `runs/release-1.1.rst`): SIGNOFF PASS for `demura` and for `demura_eco` under the release bars, power goals included, the project's own checks passing on both final layouts, and every hand-off view of both revisions written and read back by the same run. Every 1.1 figure below is from run rel11, whose layouts and hand-off views are byte for byte those of run r11; the 1.0 figures are from run rel1 of commit d15f723 (`runs/release-1.0.rst`), which stays buildable from its own commit.
+**Release 1.1** is commit f1bbfad. It rebuilds both revisions with clock trees built for power (the specification's section "Clock trees", the run record `runs/clock-tree-1.1.rst`) and keeps every target of release 1.0. Its figures come from run rel11, one clean `make signoff SIGNOFF_FLAGS=--release` of that commit from an empty build folder (111 minutes, `runs/release-1.1.rst`): SIGNOFF PASS for `demura` and for `demura_eco` under the release bars, power goals included, the project's own checks passing on both final layouts, and every hand-off view of both revisions written and read back by the same run. Every 1.1 figure below is from run rel11, whose layouts and hand-off views are byte for byte those of run r11; the 1.0 figures are from run rel1 of commit d15f723 (`runs/release-1.0.rst`), which stays buildable from its own commit. Commits after f1bbfad change documents, pictures and run records only.
 
 | target | specification | base 1.1 (120.75 MHz) | ECO 1.1 (125 MHz) | base 1.0 | ECO 1.0 |
 |---|---|---|---|---|---|
