@@ -1,7 +1,8 @@
 """Instances that an ECO round touched, against the frozen base and the previous round
 
-Run with openroad -python. Filler, decap and tap cells carry no logic and are
-counted apart. The script fails when a macro is not where the base put it or
+Run with openroad -python. Filler, decap and tap cells carry no logic, and the
+spare cells (named spare_*) and their tie cells are held for metal-only changes,
+so all of these are counted apart. The script fails when a macro is not where the base put it or
 when the logic instances touched since the base pass the limit.
 """
 import argparse
@@ -16,6 +17,8 @@ LIMIT_PCT = 4.0
 def kind(inst):
     master = inst.getMaster()
     name = master.getName()
+    if inst.getName().startswith("spare_"):
+        return "spare"
     if master.isBlock():
         return "macro"
     if name.startswith("sg13g2_fill_"):
@@ -42,7 +45,7 @@ def snapshot(path):
 
 def compare(start, end):
     counts = {}
-    for group in ("logic", "filler", "decap", "tap", "macro"):
+    for group in ("logic", "spare", "filler", "decap", "tap", "macro"):
         counts[group] = {"added": 0, "removed": 0, "resized": 0, "moved": 0}
     touched = set()
     for name, (group, master, location, orient) in end.items():
@@ -102,7 +105,7 @@ def main():
         json.dump(report, channel, indent=1)
 
     for label, counts in (("this round", round_counts), ("since the base", total_counts)):
-        for group in ("logic", "filler", "decap", "tap", "macro"):
+        for group in ("logic", "spare", "filler", "decap", "tap", "macro"):
             line = ", ".join(f"{key} {value}" for key, value in counts[group].items())
             print(f"{label}, {group}: {line}")
     print(f"logic instances touched this round: {len(round_touched)}")

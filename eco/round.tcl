@@ -194,6 +194,14 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 check_macro_supplies
+
+# Spare cells as the base has them
+source flow/spares.tcl
+set faults [spare_faults]
+if {[llength $faults] > 0} {
+  error "spare cells changed: [lrange $faults 0 9]"
+}
+puts $summary "spare cells: unchanged"
 close $summary
 
 write_db $round_dir/eco.odb

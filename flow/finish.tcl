@@ -295,6 +295,10 @@ if {[file exists $report_dir/drt_violations.rpt]} {
 }
 puts "router markers: $markers"
 
+# Spare cells as placement left them
+source [file dirname [info script]]/spares.tcl
+report_spares $report_dir/spare_cells_final.txt
+
 # Written before extraction, which drops the router's patches
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -104,6 +104,10 @@ foreach flop $capture_flops {
   $flop setPlacementStatus PLACED
 }
 
+# Spare modules, inserted ahead of the stitcher so that their flops join the chains
+source [file dirname [info script]]/spares.tcl
+insert_spares
+
 # Scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl
 
@@ -187,6 +191,8 @@ if {[llength $setup_faults] > 0} {
   puts $setup_report
   error "check_setup is not clean: [join $setup_faults {; }]"
 }
+
+report_spares $report_dir/spare_cells.txt
 
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def

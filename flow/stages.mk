@@ -21,7 +21,7 @@ PHYSICAL_SETTINGS := PERIOD=$(PERIOD) THREADS=$(FLOW_THREADS) CORE_WIDTH=$(CORE_
 # Stages follow the contents of their inputs through stamps, not file dates
 $(eval $(call stamp_rule,floorplan,$(SYNTH_NETLIST) $(PHYSICAL_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan.py,$(PHYSICAL_SETTINGS)))
 $(eval $(call stamp_rule,pdn,$(BUILD)/2_floorplan.odb $(PHYSICAL_SCRIPTS) flow/pdn.tcl scripts/check_floorplan.py,$(PHYSICAL_SETTINGS)))
-$(eval $(call stamp_rule,place,$(BUILD)/3_pdn.odb $(PHYSICAL_SCRIPTS) flow/place.tcl flow/report_stages.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC_FILES),$(PHYSICAL_SETTINGS)))
+$(eval $(call stamp_rule,place,$(BUILD)/3_pdn.odb $(PHYSICAL_SCRIPTS) flow/place.tcl flow/spares.tcl flow/report_stages.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC_FILES),$(PHYSICAL_SETTINGS)))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	@rm -f $(STAGE_TIMES)
@@ -45,7 +45,7 @@ pdn: $(BUILD)/3_pdn.odb
 $(eval $(call stamp_rule,cts,$(BUILD)/4_place.odb $(PHYSICAL_SCRIPTS) flow/cts.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
 $(eval $(call stamp_rule,grt,$(BUILD)/5_cts.odb $(PHYSICAL_SCRIPTS) flow/route.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
 $(eval $(call stamp_rule,route,$(BUILD)/6_grt.odb $(PHYSICAL_SCRIPTS) flow/detail_route.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
-$(eval $(call stamp_rule,finish,$(BUILD)/7_route.odb $(PHYSICAL_SCRIPTS) flow/finish.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
+$(eval $(call stamp_rule,finish,$(BUILD)/7_route.odb $(PHYSICAL_SCRIPTS) flow/finish.tcl flow/spares.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
 $(eval $(call stamp_rule,gds,$(BUILD)/final.odb flow/gds.py flow/config.mk,))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
