@@ -102,7 +102,10 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
 	for corner in $(HANDOFF_CORNERS); do for mode in func shift; do \
 	  export HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode; \
 	  $(call handoff_run,$(HANDOFF_OPENROAD) flow/handoff_timing.tcl,timing_$${mode}_$$corner); \
-	done; done
+	done; \
+	$(call handoff_run,python3 flow/handoff_ocv.py $(HANDOFF_DIR)/work/demura_$${corner}_nominal.lib \
+	  $(HANDOFF_DIR)/work/port_checks_$$corner.tsv $(HANDOFF_DIR)/demura_$$corner.lib,ocv_$$corner); \
+	done
 	$(call handoff_run,python3 flow/handoff_scan.py $(HANDOFF_ODB) $(HANDOFF_DIR)/demura_func_$(firstword $(HANDOFF_CORNERS)).sdc \
 	  $(HANDOFF_DIR)/demura_shift_$(firstword $(HANDOFF_CORNERS)).sdc $(HANDOFF_DIR)/demura_scan.json,scan)
 	$(call handoff_run,$(HANDOFF_OPENROAD) scripts/handoff_check_lef.tcl,check_lef)
@@ -117,6 +120,10 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
 	done
 	! grep -E -H '$(HANDOFF_UNMATCHED)' $(HANDOFF_LOGS)/*.log
 	python3 flow/handoff_compare.py $(HANDOFF_DIR) $(HANDOFF_CORNERS) --table $(HANDOFF_DIR)/checks/comparison.rst
+	@# The model as OpenSTA writes it, without derates on its checks, must fail the same comparison
+	$(call handoff_run,python3 flow/handoff_compare.py $(HANDOFF_DIR) $(HANDOFF_CORNERS) --expect-failure \
+	  --library 'work/demura_{corner}_nominal.lib' --table $(HANDOFF_DIR)/checks/comparison_nominal.rst,compare_nominal)
+	@tail -n 1 $(HANDOFF_LOGS)/compare_nominal.log
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "missing or empty view: $$view"; exit 1; }; \
 	done

@@ -106,32 +106,41 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("view_dir", type=Path)
     parser.add_argument("corners", nargs="+")
-    parser.add_argument("--tolerance", type=float, default=0.010, help="ns between model and block, nominal")
+    parser.add_argument("--library", default="demura_{corner}.lib", help="model under the view folder, by corner")
+    parser.add_argument("--tolerance", type=float, default=0.010, help="ns between model and block")
     parser.add_argument("--table", type=Path, help="write the comparison as a reStructuredText table")
+    parser.add_argument("--expect-failure", action="store_true",
+                        help="exit 0 only if the model disagrees with the block, as one without derates must")
     arguments = parser.parse_args()
 
+    # Checks are held to the block's derated figures and delays to its nominal ones,
+    # since the chip derates a delay arc like any cell's but never a check
+    held_to = {"setup": "ocv", "hold": "ocv", "clock_to_output": "nominal"}
     rows = []
     faults = []
     for corner in arguments.corners:
         sdc = (arguments.view_dir / f"demura_func_{corner}.sdc").read_text()
         load = float(re.search(r"^set_load (\S+) \[all_outputs\]", sdc, re.M).group(1))
-        library = parse_liberty((arguments.view_dir / f"demura_{corner}.lib").read_text())
+        library = parse_liberty((arguments.view_dir / arguments.library.format(corner=corner)).read_text())
         model_pins = pins(library)
         block = {}
         for line in (arguments.view_dir / "work" / f"block_timing_{corner}.tsv").read_text().splitlines():
             derating, group, kind, value, clock, ports = line.split("\t")
             block[(derating, group, kind)] = float(value)
             block[(group, "ports")] = (clock, ports.split())
-        for derating, group, kind in [key for key in block if key[0] == "nominal"]:
+        for derating, group, kind in [key for key in block if key[0] == "nominal" and key[2] in held_to]:
             clock, ports = block[(group, "ports")]
             model = model_figure(model_pins, ports, clock, kind, load)
             nominal = block[("nominal", group, kind)]
             with_ocv = block[("ocv", group, kind)]
-            rows.append((corner, group, kind, model, nominal, with_ocv))
-            if abs(model - nominal) > arguments.tolerance:
-                faults.append(f"{corner} {group} {kind}: model {model:.3f} ns, block {nominal:.3f} ns")
+            target, basis = (with_ocv, "5% OCV") if held_to[kind] == "ocv" else (nominal, "nominal")
+            rows.append((corner, group, kind, model, nominal, with_ocv, basis))
+            if abs(model - target) > arguments.tolerance:
+                faults.append(f"{corner} {group} {kind}: model {model:.3f} ns, block {target:.3f} ns ({basis})")
+    if not rows:
+        raise ValueError("no figure to compare")
 
-    header = ("corner", "ports", "figure", "model (ns)", "block (ns)", "block, 5% OCV (ns)")
+    header = ("corner", "ports", "figure", "model (ns)", "block, nominal (ns)", "block, 5% OCV (ns)", "held to")
     widths = [max(len(header[k]), *(len(f"{row[k]:.3f}" if isinstance(row[k], float) else row[k]) for row in rows))
               for k in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -145,6 +154,12 @@ def main():
         arguments.table.write_text("\n".join(lines) + "\n")
     for fault in faults:
         print(f"FAIL: {fault}")
+    if arguments.expect_failure:
+        if not faults:
+            print(f"FAIL: {arguments.library} agrees with the block, but it must not")
+            sys.exit(1)
+        print(f"{arguments.library} fails the comparison as expected ({len(faults)} of {len(rows)} figures)")
+        return
     if faults:
         sys.exit(1)
     print(f"model and block agree within {arguments.tolerance * 1000:.0f} ps at {', '.join(arguments.corners)}")

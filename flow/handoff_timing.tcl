@@ -62,7 +62,8 @@ if {$mode ne "func"} {
 }
 
 # Timing model; OpenSTA sets aside the port delays, loads and derates while it writes it
-write_timing_model -library_name demura_$corner_name $view_dir/demura_$corner_name.lib
+# flow/handoff_ocv.py then moves its setup and hold checks to the derated figures measured below
+write_timing_model -library_name demura_$corner_name $view_dir/work/demura_${corner_name}_nominal.lib
 
 # The block's own port timing, for comparison with the model
 # Inputs start from an ideal edge at the pin, as in the model, and outputs
@@ -85,10 +86,16 @@ foreach command $port_loads {
   eval $command
 }
 
+# The resets and scan inputs have checks in the model too
+set_input_delay -clock clk 0 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock apb_pclk 0 [get_ports {apb_presetn scan_in[8]}]
+set checked_inputs [get_ports {pix_in_* knot_valid knot_first knot_data[*] rst_n scan_in[*]
+  apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*] apb_presetn}]
+
 # Path ends live only until the next search, so each figure is taken at once
 proc worst_figure {kind ports} {
-  set direction [expr {$kind eq "clock_to_output" ? "to" : "from"}]
-  set path_delay [expr {$kind eq "hold" ? "min" : "max"}]
+  set direction [expr {[string match clock_to_output* $kind] ? "to" : "from"}]
+  set path_delay [expr {$kind in {hold clock_to_output_early} ? "min" : "max"}]
   set ends [find_timing_paths -$direction [get_ports $ports] -path_delay $path_delay -group_path_count 1]
   if {[llength $ends] != 1} {
     error "no $path_delay path $direction $ports"
@@ -101,24 +108,61 @@ proc worst_figure {kind ports} {
     hold {
       set seconds [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
     }
-    clock_to_output {
+    clock_to_output - clock_to_output_early {
       set seconds [$end data_arrival_time]
     }
   }
   return [format %.4f [sta::time_sta_ui $seconds]]
 }
 
+# Setup and hold of one input per data edge and capturing clock, as write_timing_model
+# takes them: the worst end of each path group, ends without a capturing clock left out
+proc port_checks {port} {
+  set rows {}
+  foreach transition {rise fall} {
+    set figures {}
+    foreach end [find_timing_paths -${transition}_from $port -path_delay min_max -group_path_count 1] {
+      set clock [$end target_clk]
+      if {$clock eq "NULL" || $clock eq ""} {
+        continue
+      }
+      if {[$end min_max] eq "max"} {
+        set kind setup
+        set seconds [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]
+      } else {
+        set kind hold
+        set seconds [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
+      }
+      set key [list [get_name $clock] $kind $transition]
+      if {![dict exists $figures $key] || [dict get $figures $key] < $seconds} {
+        dict set figures $key $seconds
+      }
+    }
+    dict for {key seconds} $figures {
+      lappend rows [list {*}$key [format %.5f [sta::time_sta_ui $seconds]]]
+    }
+  }
+  return $rows
+}
+
 set channel [open $view_dir/work/block_timing_$corner_name.tsv w]
+set port_channel [open $view_dir/work/port_checks_$corner_name.tsv w]
 foreach derating {ocv nominal} {
   if {$derating eq "nominal"} {
     unset_timing_derate
   }
   foreach {group ports clock} $groups {
-    set kinds [expr {[string match *_in $group] ? {setup hold} : {clock_to_output}}]
+    set kinds [expr {[string match *_in $group] ? {setup hold} : {clock_to_output clock_to_output_early}}]
     foreach kind $kinds {
       set names [join [lmap port [get_ports $ports] {get_full_name $port}]]
       puts $channel [join [list $derating $group $kind [worst_figure $kind $ports] $clock $names] "\t"]
     }
   }
+  foreach port $checked_inputs {
+    foreach row [port_checks $port] {
+      puts $port_channel [join [list $derating [get_full_name $port] {*}$row] "\t"]
+    }
+  }
 }
 close $channel
+close $port_channel

@@ -36,6 +36,37 @@ read_verilog $top
 link_design demura_top
 read_sdc $view_dir/demura_${mode}_$corner_name.sdc
 
+# Clock-to-output under the SDC's derates against the block's own, early and late
+# The model's delay arcs are nominal, so the chip's derates alone must give the block's figures.
+if {$mode eq "func"} {
+  set block_timing $view_dir/work/block_timing_$corner_name.tsv
+  set channel [open $block_timing]
+  set rows [split [string trim [read $channel]] "\n"]
+  close $channel
+  set compared {clock_to_output 0 clock_to_output_early 0}
+  foreach row $rows {
+    lassign [split $row "\t"] derating group kind block_figure clock ports
+    if {$derating ne "ocv" || ![string match clock_to_output* $kind]} {
+      continue
+    }
+    set path_delay [expr {$kind eq "clock_to_output_early" ? "min" : "max"}]
+    set ends [find_timing_paths -to [get_ports $ports] -path_delay $path_delay -group_path_count 1]
+    if {[llength $ends] != 1} {
+      error "no $path_delay path to $group through the model"
+    }
+    set model_figure [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+    set line [format "%s %s: model with derates %.3f ns, block with derates %.3f ns" $group $kind $model_figure $block_figure]
+    if {abs($model_figure - $block_figure) > 0.010} {
+      error "$line, more than 10 ps apart"
+    }
+    puts $line
+    dict incr compared $kind
+  }
+  if {[dict get $compared clock_to_output] == 0 || [dict get $compared clock_to_output] != [dict get $compared clock_to_output_early]} {
+    error "clock-to-output figures in $block_timing: $compared"
+  }
+}
+
 report_checks -path_delay min_max -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -violators
 foreach side {max min} {
@@ -45,3 +76,4 @@ foreach side {max min} {
   }
   puts [format "worst %s slack %.3f ns" [expr {$side eq "max" ? "setup" : "hold"}] [sta::time_sta_ui $slack]]
 }
+
