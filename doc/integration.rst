@@ -176,7 +176,9 @@ file                            contents
 ``demura_pwr.v``                gate netlist of every cell with its supply
                                 connections, for the chip's LVS
 ``demura_CORNER.spef``          parasitics of the final layout
-``demura_CORNER.lib``           timing model of the block in the ``func`` mode
+``demura_CORNER.lib``           timing model of the block in the ``func``
+                                mode, with the setup and hold checks at the
+                                block's derated figures
 ``demura_MODE_CORNER.sdc``      the block's constraints of ``func`` and
                                 ``shift``, with plain port delays
 ``demura_scan.json``            the 9 chains in shift order with their length
@@ -210,15 +212,50 @@ Each timing model is written with only its own corner loaded, so the fast
 model carries the fast clock-to-output (1.45 ns at the pixel outputs, against
 3.59 ns at the slow corner, in release 1.1). The models are written with no driving cell and
 no load at the ports, since OpenSTA would count them into the arcs, so the
-chip's own drivers and loads add to them. Note that OpenSTA writes a model
-without on-chip variation. The chip's derates apply to the clock-to-output
-arcs, which are delays, but not to the setup and hold arcs, which are checks.
-With the 5% derates of the sign-off, the block's own setup and hold figures at
-the input ports are up to 0.28 ns (setup) and 0.14 ns (hold) higher than the
-model's at the slow corner, and up to 0.10 and 0.06 ns at the fast corner
-(release 1.1, base revision). The
-chip must keep this margin at the block's inputs, or time them against the
-delivered SDC, whose budgets were signed off with the derates.
+chip's own drivers and loads add to them.
+
+On-chip variation in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup and hold checks of the models carry the block's 5% on-chip
+variation, and their clock-to-output arcs are nominal, like any cell's. The
+chip's derates act on the delay arcs and, unless it derates cell checks, not
+on the checks. The delivered SDC derates cell and net delays only.
+
+OpenSTA writes a model without the SDC's derates, so we move its checks
+afterwards (``flow/handoff_ocv.py``). For every input pin, data edge and
+capturing clock, the block's setup and hold are measured on the final layout
+at the model's corner, once with the sign-off's derates and once without.
+The pin's check table is then moved by the difference, and the nominal value
+must equal the one that OpenSTA wrote within 1 ps, or no model is written.
+The tables are scalar, so the model then gives the block's derated figure of
+that pin. In run h1 the checks moved by these amounts (base
+revision, the same in the ECO revision):
+
+===============  ===================  ===================  ===================  ===================
+corner           setup, ``clk``       hold, ``clk``        setup, ``apb_pclk``  hold, ``apb_pclk``
+===============  ===================  ===================  ===================  ===================
+slow_1p08V_125C  +0.127 to +0.247 ns  +0.130 to +0.184 ns  +0.038 to +0.284 ns  +0.038 to +0.148 ns
+typ_1p20V_25C    +0.080 to +0.152 ns  +0.081 to +0.113 ns  +0.023 to +0.167 ns  +0.023 to +0.089 ns
+fast_1p32V_m40C  +0.054 to +0.100 ns  +0.055 to +0.073 ns  +0.015 to +0.105 ns  +0.015 to +0.055 ns
+===============  ===================  ===================  ===================  ===================
+
+The clock-to-output arcs stay nominal because one table serves both the
+early and the late path. A late value there would also be the chip's early
+arrival at its receivers and make their hold checks optimistic. With the
+chip's 5% derates the nominal arcs give the block's own derated figures, for
+example at the pixel outputs 3.593 ns nominal and 3.773 ns late at the
+latest one and 2.747 ns early at the earliest one at the slow corner, and
+1.448, 1.521 and 1.154 ns at the fast corner (run h1). The insertion delays of the clock pins
+(``min_clock_tree_path`` and ``max_clock_tree_path``) are also nominal.
+
+Read with its SDC alone, each model gives the block's early and late
+clock-to-output within 8 ps, and always a little late. OpenSTA writes the
+block's wire to each output pin as the pin's capacitance (up to 3.9 fF),
+and a timer adds it to the chip's load, although the table already holds
+it. The earliest APB output is therefore 8 ps later than the block's at the
+slow corner and 3 ps later at the fast corner (run h1), which the chip's
+hold checks at its receivers do not see.
 
 Port delays in the SDC
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -180,3 +180,106 @@ Run rel1, the clean ``make signoff SIGNOFF_FLAGS=--release`` of commit d15f723
 that gives release 1.0, wrote every view of both revisions as its last step
 and read each back; all checks passed. Its views equal the ones above byte for
 byte, except the GDS and SPEF headers' time stamps (``runs/release-1.0.rst``).
+
+On-chip variation in the models (run h1)
+----------------------------------------
+
+Up to release 1.1 the models carried no on-chip variation. OpenSTA's
+``write_timing_model`` sets the SDC's derates aside while it builds a model,
+and a chip's derates reach the model's clock-to-output arcs but not its setup
+and hold checks, so a chip that timed the block's inputs on the model alone
+saw up to 0.28 ns of setup and 0.14 ns of hold less than the block's own
+figures at the slow corner.
+
+``flow/handoff_ocv.py`` now moves the checks after the model is written. The
+timing session measures the setup and hold of every input pin, data edge and
+capturing clock on the block, with the sign-off's 5% derates and without
+them (1,228 figures a corner: 155 pins, resets and scan inputs included), and
+each scalar check table is moved by its pin's difference. A check whose
+nominal figure is more than 1 ps from the one OpenSTA wrote, a check of the
+model without a figure of the block or the reverse, a table that is not
+scalar, a timing type other than the ones the writer uses for this block, or
+a line that it cannot read stops the run. The clock-to-output arcs are left
+nominal for the chip's derates.
+
+Run h1 ran ``make handoff`` on run rel11's final databases of both revisions,
+the base at 8.2815 ns and the ECO revision with ``HANDOFF_PERIOD=8.0``, side
+by side at three threads each (10 min 19 s and 10 min 26 s). The measurement
+port by port adds about a minute to each corner's timing session. The
+checks of the two revisions agree within 0.1 ps, so the base's figures stand
+for both:
+
+===============  =========  ======  =================  ================  ==============
+corner           ports      figure  model before (ns)  model after (ns)  block, 5% OCV
+===============  =========  ======  =================  ================  ==============
+slow_1p08V_125C  pixel_in   setup   -1.072             -0.900            -0.899
+slow_1p08V_125C  pixel_in   hold    1.924              2.058             2.058
+slow_1p08V_125C  knot_in    setup   0.391              0.639             0.639
+slow_1p08V_125C  knot_in    hold    1.936              2.072             2.072
+slow_1p08V_125C  apb_in     setup   4.676              4.960             4.960
+slow_1p08V_125C  apb_in     hold    0.117              0.166             0.166
+fast_1p32V_m40C  pixel_in   setup   -0.513             -0.441            -0.441
+fast_1p32V_m40C  pixel_in   hold    0.843              0.899             0.898
+fast_1p32V_m40C  knot_in    setup   0.069              0.169             0.169
+fast_1p32V_m40C  knot_in    hold    0.826              0.884             0.884
+fast_1p32V_m40C  apb_in     setup   1.653              1.757             1.757
+fast_1p32V_m40C  apb_in     hold    0.065              0.086             0.086
+===============  =========  ======  =================  ================  ==============
+
+``flow/handoff_compare.py`` now holds the checks to the block's derated
+figures and the clock-to-output arcs to its nominal ones, within its 10 ps.
+Every model passed at all three corners. The same comparison runs on the
+untreated model in every run and must fail; in h1 it did, on 18 of its 27
+figures (every check at every corner)::
+
+    FAIL: slow_1p08V_125C pixel_in setup: model -1.072 ns, block -0.899 ns (5% OCV)
+    work/demura_{corner}_nominal.lib fails the comparison as expected (18 of 27 figures)
+
+The read-back of each model now also times the clock-to-output under the
+delivered SDC's derates and holds it to the block's early and late figures
+within 10 ps (the earliest output of each group early, the latest late):
+
+===============  =========  ==================  ==================  ===================  ===================
+corner           ports      block late (ns)     model late (ns)     block early (ns)     model early (ns)
+===============  =========  ==================  ==================  ===================  ===================
+slow_1p08V_125C  pixel_out  3.773               3.779               2.747                2.751
+slow_1p08V_125C  knot_out   3.999               4.005               3.536                3.541
+slow_1p08V_125C  apb_out    1.461               1.467               0.994                1.002
+fast_1p32V_m40C  pixel_out  1.521               1.523               1.154                1.155
+fast_1p32V_m40C  knot_out   1.623               1.626               1.442                1.444
+fast_1p32V_m40C  apb_out    0.586               0.588               0.406                0.409
+===============  =========  ==================  ==================  ===================  ===================
+
+The model is always a few ps late. OpenSTA writes the block's wire to each
+output pin as the pin's capacitance (up to 3.9 fF), and the timer adds it to
+the SDC's 10 fF, although the table already holds it. We left the pin
+capacitances as OpenSTA wrote them.
+
+With the derated checks the read-back's worst slacks at the block's ports
+come closer to those of the netlist with its SPEF (base revision):
+
+===============  ======================  ======================  ======================
+corner           model before (setup,    model after (setup,     netlist and SPEF
+                 hold, ns)               hold, ns)               (setup, hold, ns)
+===============  ======================  ======================  ======================
+slow_1p08V_125C  0.938, 0.308            0.691, 0.197            0.081, 0.108
+typ_1p20V_25C    2.087, 0.165            1.935, 0.099            1.921, 0.055
+fast_1p32V_m40C  2.748, 0.084            2.648, 0.028            2.641, 0.022
+===============  ======================  ======================  ======================
+
+The netlist's worst paths are inside the block, which the model does not
+contain, so the two need not agree.
+
+Each new check was seen to fail once on a bad input: ``flow/handoff_ocv.py``
+on a model with an unknown line, with a ``setup_falling`` arc, with a
+non-scalar check table and with its last brace removed, and on figures
+without ``knot_data[7]``, with one nominal figure 5 ps off, with a figure for
+``scan_en`` that the model has no check for, and with a malformed line; the
+comparison with ``--expect-failure`` on the treated models (``agrees with the
+block, but it must not``); the read-back on a model whose clock-to-output
+tables were scaled by 1.05 (``3.968 ns`` against ``3.773 ns``) and on block
+figures without the early clock-to-output.
+
+Not checked: a chip that derates cell checks would count the OCV twice, and
+nothing in the views can stop that. The ``shift`` SDC is still read against
+the ``func`` model only to show that it reads.
