@@ -95,10 +95,12 @@ HANDOFF_UNMATCHED := (WARNING STA-[0-9]+\]|Warning [0-9]+:) .*(not found|no vali
 
 handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
 	rm -rf $(HANDOFF_DIR)/work $(HANDOFF_DIR)/checks $(HANDOFF_LOGS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
-	mkdir -p $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/checks
 	cp -p $(HANDOFF_GDS) $(HANDOFF_DIR)/demura.gds
 	$(call handoff_run,$(HANDOFF_OPENROAD) flow/handoff.tcl,views)
-	python3 flow/handoff_lef.py $(HANDOFF_DIR)/work/demura_abstract.lef $(HANDOFF_DIR)/demura.lef
+	$(call handoff_run,python3 flow/handoff_antenna.py $(HANDOFF_ODB) $(HANDOFF_DIR)/work/antenna_block.txt \
+	  $(HANDOFF_DIR)/work/antenna.json $(HANDOFF_DIR)/checks/antenna.rst,antenna)
+	python3 flow/handoff_lef.py $(HANDOFF_DIR)/work/demura_abstract.lef $(HANDOFF_DIR)/demura.lef $(HANDOFF_DIR)/work/antenna.json
 	for corner in $(HANDOFF_CORNERS); do for mode in func shift; do \
 	  export HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode; \
 	  $(call handoff_run,$(HANDOFF_OPENROAD) flow/handoff_timing.tcl,timing_$${mode}_$$corner); \

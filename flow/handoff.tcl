@@ -13,6 +13,9 @@ if {[$block getName] ne "demura"} {
 # Abstract, finished by flow/handoff_lef.py
 write_abstract_lef -bloat_occupied_layers $view_dir/work/demura_abstract.lef
 
+# Antenna ratios of every net, from which flow/handoff_antenna.py takes the pins' nets
+check_antennas -verbose -report_file $view_dir/work/antenna_block.txt
+
 # Netlists: without filler and decap cells for simulation and timing, with every cell and supply for LVS
 set spacers {}
 foreach lib [[ord::get_db] getLibs] {

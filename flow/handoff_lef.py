@@ -1,4 +1,6 @@
-"""Abstract of the block: obstructions over the whole outline on Metal1 to Metal5, TopMetal1 left to the supply pins."""
+"""Abstract of the block: obstructions over the whole outline on Metal1 to Metal5, TopMetal1 left to the supply pins,
+antenna figures on every signal pin."""
+import json
 import re
 import sys
 
@@ -25,7 +27,45 @@ def pin_layers(lines, name):
     return use, layers
 
 
-def main(source, target):
+def antenna_lines(pin):
+    """LEF 5.8 antenna statements of one pin, from flow/handoff_antenna.py's figures."""
+    layer = pin["layer"]
+    lines = [f"    ANTENNAPARTIALMETALAREA {area:.4f} LAYER {name} ;" for name, area in pin["metal_area"].items()]
+    lines += [f"    ANTENNAPARTIALCUTAREA {area:.4f} LAYER {name} ;" for name, area in pin["cut_area"].items()]
+    lines += [f"    ANTENNADIFFAREA {pin['diffusion_area']:.4f} LAYER {layer} ;",
+              "    ANTENNAMODEL OXIDE1 ;",
+              f"      ANTENNAGATEAREA {pin['gate_area']:.4f} LAYER {layer} ;"]
+    lines += [f"      ANTENNAMAXAREACAR {ratio:.2f} LAYER {name} ;" for name, ratio in pin["metal_ratio"].items()]
+    lines += [f"      ANTENNAMAXCUTCAR {ratio:.2f} LAYER {name} ;" for name, ratio in pin["cut_ratio"].items()]
+    return lines
+
+
+def add_antenna(lines, pins):
+    """Antenna statements after each signal pin's USE line; every signal pin must have figures."""
+    signal_pins = []
+    result = []
+    name = None
+    for line in lines:
+        words = line.split()
+        if line.startswith("  PIN "):
+            name = words[1]
+        result.append(line)
+        if name and words == ["USE", "SIGNAL", ";"]:
+            if name not in pins:
+                sys.exit(f"handoff_lef: no antenna figures for pin {name}")
+            if pins[name]["direction"] != result[-2].split()[1]:
+                sys.exit(f"handoff_lef: pin {name} is {result[-2].split()[1]} in the abstract, "
+                         f"{pins[name]['direction']} in the antenna figures")
+            result += antenna_lines(pins[name])
+            signal_pins.append(name)
+            name = None
+    extra = sorted(set(pins) - set(signal_pins))
+    if extra:
+        sys.exit(f"handoff_lef: antenna figures for {len(extra)} pins not in the abstract, first {extra[0]}")
+    return result, signal_pins
+
+
+def main(source, target, antenna):
     lines = open(source).read().splitlines()
     size = next(re.match(r"\s*SIZE (\S+) BY (\S+) ;", line) for line in lines if line.strip().startswith("SIZE"))
     width, height = size.group(1), size.group(2)
@@ -55,11 +95,16 @@ def main(source, target):
         obstructions += [f"    LAYER {layer} ;", f"     RECT  0 0 {width} {height} ;"]
     lines[start:end] = obstructions
 
+    pins = json.load(open(antenna))["pins"]
+    lines, signal_pins = add_antenna(lines, pins)
+
     with open(target, "w") as out:
         out.write("\n".join(lines) + "\n")
     for name in SUPPLIES:
         print(f"{name}: {pin_layers(lines, name)[1][SUPPLY_LAYER]} straps on {SUPPLY_LAYER}")
     print(f"obstructions: {', '.join(OBSTRUCTED)} over {width} x {height} um")
+    gated = [name for name in signal_pins if pins[name]["gate_area"] > 0]
+    print(f"antenna figures on {len(signal_pins)} signal pins, {len(gated)} with gate area")
 
 
 if __name__ == "__main__":
