@@ -108,6 +108,7 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
 	$(call handoff_run,python3 flow/handoff_scan.py $(HANDOFF_ODB) $(HANDOFF_DIR)/demura_func_$(firstword $(HANDOFF_CORNERS)).sdc \
 	  $(HANDOFF_DIR)/demura_shift_$(firstword $(HANDOFF_CORNERS)).sdc $(HANDOFF_DIR)/demura_scan.json,scan)
 	$(call handoff_run,$(HANDOFF_OPENROAD) scripts/handoff_check_lef.tcl,check_lef)
+	$(call handoff_run,$(HANDOFF_OPENROAD) scripts/handoff_check_antenna.tcl,check_antenna)
 	$(call handoff_run,klayout -b -r scripts/handoff_check_gds.py -rd view_dir=$(HANDOFF_DIR),check_gds)
 	for corner in $(HANDOFF_CORNERS); do \
 	  export CHECK_CORNER=$$corner; \
