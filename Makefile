@@ -82,9 +82,11 @@ HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 export HANDOFF_ODB HANDOFF_PERIOD HANDOFF_DIR
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-HANDOFF_VIEWS := demura.gds demura.lef demura.v demura_pwr.v demura_scan.json \
+HANDOFF_VIEWS := demura.gds demura.lef demura.v demura_pwr.v demura.cdl demura_scan.json \
   $(foreach corner,$(HANDOFF_CORNERS),demura_$(corner).spef demura_$(corner).lib demura_func_$(corner).sdc demura_shift_$(corner).sdc)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+export HANDOFF_CDLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+  $(foreach macro,$(SRAMS),$(SRAM_DIR)/cdl/$(macro).cdl)
 HANDOFF_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_STA := sta -no_init -exit
 
@@ -98,6 +100,7 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/checks
 	cp -p $(HANDOFF_GDS) $(HANDOFF_DIR)/demura.gds
 	$(call handoff_run,$(HANDOFF_OPENROAD) flow/handoff.tcl,views)
+	test -f $(HANDOFF_LOGS)/views.log && ! grep -H 'ODB-0286' $(HANDOFF_LOGS)/views.log
 	$(call handoff_run,python3 flow/handoff_antenna.py $(HANDOFF_ODB) $(HANDOFF_DIR)/work/antenna_block.txt \
 	  $(HANDOFF_DIR)/work/antenna.json $(HANDOFF_DIR)/checks/antenna.rst,antenna)
 	python3 flow/handoff_lef.py $(HANDOFF_DIR)/work/demura_abstract.lef $(HANDOFF_DIR)/demura.lef $(HANDOFF_DIR)/work/antenna.json
@@ -109,6 +112,8 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
 	  $(HANDOFF_DIR)/demura_shift_$(firstword $(HANDOFF_CORNERS)).sdc $(HANDOFF_DIR)/demura_scan.json,scan)
 	$(call handoff_run,$(HANDOFF_OPENROAD) scripts/handoff_check_lef.tcl,check_lef)
 	$(call handoff_run,$(HANDOFF_OPENROAD) scripts/handoff_check_antenna.tcl,check_antenna)
+	$(call handoff_run,python3 scripts/handoff_check_cdl.py $(HANDOFF_DIR)/demura.cdl $(HANDOFF_DIR)/demura_pwr.v \
+	  $(HANDOFF_CDLS),check_cdl)
 	$(call handoff_run,klayout -b -r scripts/handoff_check_gds.py -rd view_dir=$(HANDOFF_DIR),check_gds)
 	for corner in $(HANDOFF_CORNERS); do \
 	  export CHECK_CORNER=$$corner; \

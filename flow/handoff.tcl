@@ -28,6 +28,12 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $spacers $view_dir/demura.v
 write_verilog -include_pwr_gnd $view_dir/demura_pwr.v
 
+# CDL for LVS, with each cell's pin order from the kit's cell and SRAM CDLs. Filler cells are left
+# out, since their CDL holds no devices. A CDL pin that the LEF lacks is only logged (ODB-0286) and
+# written on an unconnected net, so the make recipe fails on that message. The SRAM CDLs also define
+# the macros' inner cells, which the database lacks, and each of those gets an ODB-0284 warning.
+write_cdl -masters $::env(HANDOFF_CDLS) $view_dir/demura.cdl
+
 # Parasitics, with the via resistances of the sign-off's extraction
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
