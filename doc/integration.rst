@@ -169,12 +169,15 @@ file                            contents
                                 edge) and Metal3 (west and east edges),
                                 ``VDD`` and ``VSS`` as 47 TopMetal1 straps
                                 each, obstructions on Metal1 to Metal5 over
-                                the whole outline
+                                the whole outline, antenna figures on
+                                every signal pin
 ``demura.v``                    gate netlist for simulation and timing, without
                                 filler cells (antenna diodes stay, as the SPEF
                                 has them)
 ``demura_pwr.v``                gate netlist of every cell with its supply
-                                connections, for the chip's LVS
+                                connections
+``demura.cdl``                  CDL netlist of every cell but the filler
+                                cells, for the chip's LVS
 ``demura_CORNER.spef``          parasitics of the final layout
 ``demura_CORNER.lib``           timing model of the block in the ``func`` mode
 ``demura_MODE_CORNER.sdc``      the block's constraints of ``func`` and
@@ -183,21 +186,6 @@ file                            contents
                                 and clock, the scan ports, and the values of
                                 ``scan_en`` and ``test_mode`` in each mode
 ==============================  ==============================================
-
-The abstract carries no antenna areas (OpenROAD writes no ``ANTENNAGATEAREA``
-or ``ANTENNADIFFAREA`` for a block's pins), so the chip's router and its
-antenna check cannot see the gates behind the input pins. Read from the base's
-final layout of run r11 (release 1.1): 157 of the 182 input ports drive one
-gate each, a port buffer or a hold delay cell within 22 um of the pin;
-``clk`` drives two buffers of its tree, 95 um and 724 um inside the block,
-and ``apb_pclk`` its tree's first buffer, 252 um inside; the 23 unused ones (``apb_paddr[1:0]``, ``apb_pprot``,
-``apb_pstrb[3:2]``, ``apb_pwdata[31:16]``) drive nothing. A chip net that
-reaches an input pin on a long lower-metal wire can therefore break the
-antenna rule in the chip's GDS while the chip's own check passes. The chip
-places an antenna diode (``sg13g2_antennanp``) beside each used input pin of
-the block, or runs the kit's antenna deck on the merged GDS, where the block's
-gates are seen. Outputs are driven by buffers, whose drains protect the
-chip's wire.
 
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 The kit's extraction rules have a single nominal corner, with no separate
@@ -219,6 +207,97 @@ model's at the slow corner, and up to 0.10 and 0.06 ns at the fast corner
 (release 1.1, base revision). The
 chip must keep this margin at the block's inputs, or time them against the
 delivered SDC, whose budgets were signed off with the derates.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of the abstract states the antenna figures of its net inside
+the block in LEF 5.8 syntax, so that the chip's router and antenna check see
+the gates and drivers behind the pins:
+
+=====================================  ==========================================
+statement                              contents
+=====================================  ==========================================
+``ANTENNAGATEAREA`` (``OXIDE1``)       gate area of the block's cell inputs on
+                                       the pin's net, from the kit's cell LEF
+``ANTENNADIFFAREA``                    diffusion on the net: the driver's output
+                                       for an output pin, and any antenna diode
+``ANTENNAPARTIALMETALAREA``            the block's own metal on the net, per
+                                       layer, the pin shape included
+``ANTENNAPARTIALCUTAREA``              the block's own vias on the net, per layer
+``ANTENNAMAXAREACAR`` (``OXIDE1``)     the largest cumulative ratio of any gate
+                                       on the net inside the block, per metal
+``ANTENNAMAXCUTCAR`` (``OXIDE1``)      the same for the via layers
+=====================================  ==========================================
+
+The figures are computed from the final database by
+``flow/handoff_antenna.py``. The gate and diffusion areas are those of the
+kit's cell LEF as the database holds them, the metal and cut areas come from
+the routed shapes, and the ratios come from OpenROAD's ``check_antennas`` run
+on the block. No side areas are stated, because the kit's antenna rules set no
+side-area ratio. The areas are stated on the pin's own layer, and both areas
+are given on every pin, zero where there is nothing.
+
+In the hand-off of release 1.1's base layout (run h1), 159 inputs
+drive gates, between 0.1092 um2 (one hold delay cell) and 1.4508 um2
+(``clk``, two 8x buffers). The 23 unused inputs state neither gate nor
+diffusion, and no pin's net holds an antenna diode inside the block. Each of
+the 107 outputs states its driver's diffusion (0.2992 or 0.7086 um2). The
+inputs with the highest cumulative ratio inside the block are:
+
+====================================  ==========  =====  ======
+pin                                   gate (um2)  ratio  layer
+====================================  ==========  =====  ======
+``clk``                               1.4508      76.61  Metal4
+``apb_pclk``                          0.7254      34.09  Metal4
+``knot_data[26]``                     0.1092      32.11  Metal2
+``knot_data`` bits 25, 27, 33 and 34  0.1092      32.02  Metal2
+``knot_data[32]``                     0.1092      31.14  Metal2
+``pix_in_data[5]``, ``pix_in_de``     0.1092      25.41  Metal3
+====================================  ==========  =====  ======
+
+Every other input is at 25.4 or below, and no input's via ratio exceeds 0.66.
+The ECO revision's abstract is the same file byte for byte (run h2), since
+its rounds touched no cell on a pin's net. The hand-off writes the whole
+table of pins next to the views (``checks/antenna.rst``).
+
+The chip's antenna check and repair now see each input's gate and each
+output's diffusion, so they flag and repair a chip wire that breaks the rule
+at the block's pins, and no diode is needed at a pin that passes. OpenROAD's
+``check_antennas`` reads only the gate and diffusion areas, though, not the
+block's own ratios, while the block's gates see the sum of the chip's
+cumulative ratio and the block's. The chip must therefore keep its own
+cumulative ratio on each input net at or below 200 minus the pin's ratio
+above: 123 on ``clk``, 165 on ``apb_pclk`` and 167 on every other input.
+Where its wire exceeds that, the chip places an ``sg13g2_antennanp`` beside
+the pin. A tool that reads ``ANTENNAMAXAREACAR`` adds the block's ratio
+itself, and the kit's antenna deck on the merged GDS sees both. The chip's
+wire at an output is protected by the stated driver diffusion.
+
+The hand-off checks that the chip's check sees the areas. It places the
+abstract in a small top of its own, draws 400 um of Metal2 from
+``knot_data[0]`` with no diode, and requires ``check_antennas`` to flag that
+net at the ratio that the stated gate area gives (442 against the limit of
+200). With an ``sg13g2_antennanp`` added on the same net, the check must pass.
+
+LVS netlist
+~~~~~~~~~~~
+
+``demura.cdl`` is written from the final database by OpenROAD's
+``write_cdl``. The pin order of each cell is taken from the kit's CDL files,
+which the chip's LVS must also read: ``sg13g2_stdcell.cdl`` and the CDLs of
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` and ``RM_IHPSG13_1P_512x16_c2_bm_bist``.
+Filler cells are left out, since their CDL holds no devices, and the layout
+has no decap cells. Every other cell is in the CDL, the antenna diodes and tie
+cells included. The SRAM supply pins ``VDD!`` and ``VDDARRAY!`` are connected
+to ``VDD`` and ``VSS!`` to ``VSS``. Internal net names keep the database's
+escapes (``gen_bank\[0\].u_bank.high_rdata\[3\]``).
+
+The hand-off fails on any pin that the CDL names and the LEF lacks, and it
+reads the CDL back against ``demura_pwr.v`` pin by pin, in the order of each
+master's ``.SUBCKT`` line (345,071 pins, among them the 1,380 bus pins of the
+ten SRAMs). The CDL itself was not run through LVS. The sign-off's LVS
+compared the GDS with the database from which the CDL is written.
 
 Port delays in the SDC
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -180,3 +180,74 @@ Run rel1, the clean ``make signoff SIGNOFF_FLAGS=--release`` of commit d15f723
 that gives release 1.0, wrote every view of both revisions as its last step
 and read each back; all checks passed. Its views equal the ones above byte for
 byte, except the GDS and SPEF headers' time stamps (``runs/release-1.0.rst``).
+
+Antenna figures and CDL (release 1.2)
+-------------------------------------
+
+The abstract of release 1.1 stated no antenna areas, so a chip check with
+OpenROAD saw no gate behind any input pin, and the LVS view was a Verilog
+netlist only. The hand-off now writes the antenna figures of every signal pin
+into the abstract (``flow/handoff_antenna.py``) and a CDL view with
+``write_cdl``. Both were run on release 1.1's layouts from run rel11, at four
+threads into build folders of their own: run h1 on the base at 8.2815 ns
+(7 min 19 s) and run h2 on the ECO revision at 8.0 ns (8 min 13 s). Both
+passed every check of the hand-off.
+
+In run h1, ``check_antennas`` on the block found no violation, as in the
+sign-off. Of the 289 signal pins, 159 inputs drive gates, 23 inputs drive
+nothing and 107 outputs state their driver's diffusion. The worst cumulative
+ratio inside the block is that of ``clk`` (76.61 on Metal4, two 8x buffers
+95 and 724 um inside the block), then ``apb_pclk`` (34.09 on Metal4) and the
+knot inputs whose hold delay cell sits about 19 um from the pin (32.11 on
+Metal2 at ``knot_data[26]``)::
+
+    289 signal pins: 159 inputs with gates, 23 without, 107 outputs
+    inputs with a diode inside: 0
+    worst clk: 76.61 on Metal4, gate 1.4508 um2, metal 145.54 um2
+    worst apb_pclk: 34.09 on Metal4, gate 0.7254 um2, metal 51.84 um2
+    worst knot_data[26]: 32.11 on Metal2, gate 0.1092 um2, metal 3.79 um2
+
+The antenna read-back puts the abstract in a small top of its own and draws
+400 um of Metal2 from ``knot_data[0]``. OpenROAD's checker flagged it at the
+ratio of the stated gate area (0.1807 um2), and passed it once an
+``sg13g2_antennanp`` was on the net::
+
+    pin knot_data[0]: gate area 0.1807 um2 in demura.lef
+    without diode: 1 violations, cumulative ratio 442.33 (wire 80.0 um2)
+    with sg13g2_antennanp: 0 violations
+
+``write_cdl`` with the cell CDL and both SRAM CDLs logged no ODB-0286. It
+logged 288 ODB-0284 warnings, one for each inner cell of the SRAM CDLs, which
+the database does not hold. The read-back against ``demura_pwr.v`` compared
+345,071 pins of 66,046 instances, 1,380 of them SRAM bus pins, and found no
+difference. The 146,309 filler cells are left out, since their CDL holds no
+devices.
+
+Every other view of run h1 equals run rel11's byte for byte, apart from the
+SPEF headers' date and the database path in the scan description, and the
+abstract differs only by its ``ANTENNA`` lines. Run h2 gave the same figures: its
+abstract equals run h1's byte for byte, since the ECO round touched no cell
+on a pin's net, and its CDL differs from run h1's only on the lines of the 19
+resized cells.
+
+=====================================  ==================  ==================
+check                                  abstract of rel11   abstract of h1
+=====================================  ==================  ==================
+gate area of ``knot_data[0]``          none                0.1807 um2
+400 um wire, no diode                  not flagged         flagged, 442.33
+same wire with a diode                 not flagged         clean
+=====================================  ==================  ==================
+
+Each new check was seen to fail once on a bad input: the antenna read-back
+on the abstract of run rel11 (``without diode: 0 violations``), the CDL
+read-back on run h1's CDL with two SRAM address nets swapped (``A_ADDR<8>``
+and ``A_ADDR<7>`` of ``gen_bank[0].u_bank.u_low.u_macro``), the ODB-0286 step
+on a CDL session given an SRAM CDL whose ``A_DLY`` was renamed (ODB-0286, and
+``_unconnected_`` nets in the CDL), the antenna figures on a report with one
+line changed, and the abstract writer with one pin missing from the figures.
+Without the SRAM CDLs, ``write_cdl`` stops with ODB-0287.
+
+Not checked: the CDL was not run through LVS, and the antenna figures were
+read back only by OpenROAD, which uses the gate and diffusion areas alone. No
+tool on the machine reads the partial areas and ``ANTENNAMAXAREACAR``, so
+those statements were checked for syntax by OpenROAD's LEF reader only.
