@@ -479,6 +479,55 @@ Pixel inputs are on the west edge and pixel outputs on the east edge. A 20 um
 keep-out with no cells runs along each macro's pin edge, and the capture flop
 of every read data pin is placed just beyond it.
 
+Spare cells
+-----------
+
+From release 1.2 the layout carries spare gates, so that a logic fault found
+after the masks are made can be fixed by a change of the metal layers alone.
+A fix usually needs a gate term, an inversion, a mux or a changed register,
+so each module holds the functions that the netlist uses most, plus a mux and
+a scan flip-flop:
+
+=====================  ========================  =============================
+cells                  master                    why
+=====================  ========================  =============================
+2 inverters            ``sg13g2_inv_2``          inversions, and buffering of
+                                                 a new net
+2 NAND2                ``sg13g2_nand2_2``        the commonest gate (13,031 in
+                                                 release 1.1)
+1 NOR2                 ``sg13g2_nor2_2``         the second (7,089)
+1 AOI21                ``sg13g2_a21oi_2``        an added term on an enable
+1 OAI21                ``sg13g2_o21ai_1``        the same in the other
+                                                 polarity
+1 XNOR2                ``sg13g2_xnor2_1``        the adder cells' function
+                                                 (5,225); XOR2 with an
+                                                 inverter
+1 MUX2                 ``sg13g2_mux2_2``         a changed select or a bypass
+1 scan flip-flop       ``sg13g2_sdfrbpq_1``      a changed or added register
+=====================  ========================  =============================
+
+The 75 modules stand on a grid of 185 x 180 um over the core. A grid point
+inside a macro or its keep-out moves straight out to the nearest free edge,
+so the modules also sit along the macro rows and in the south gap. With that
+grid every register lies within about 140 um of a module in a straight line,
+so a fix can be wired on Metal2 to Metal5 close to the logic it changes. The
+750 cells are 1.2% of the logic instances (300 tie cells come on top).
+
+The gates' inputs are tied low through ``sg13g2_tielo`` cells, at most 8 pins
+a tie, and their outputs are left open. Every spare gate, tie cell and tie
+net is ``dont_touch``, so no repair, buffer removal or ECO step uses or
+deletes one. The spare flip-flop is an ordinary sink of the free-running
+``clk`` tree and sits in a scan chain like any other scan flip-flop. Only its
+data input (low) and its reset (``sg13g2_tiehi``) are tied. It stays free of
+``dont_touch`` because the tree builder refuses a register that is, and the
+placement, finish and ECO stages instead stop when a spare has changed its
+master, lost a tie or left ``clk`` or ``scan_en``. Every spare instance and net
+is named ``spare_r<row>c<column>_*``, so one name match finds all of them,
+and the ECO counts them apart, as it counts filler. The placement stage lists
+the modules with their places and the farthest register in
+``reports/spare_cells.txt``, and the finish stage again in
+``reports/spare_cells_final.txt``.
+
 Size
 ----
 
@@ -504,7 +553,8 @@ size, since their clock pins sit on clock nets. Filler is taken out and put
 back only where cells changed, and only the nets of changed cells are
 rerouted. Over all rounds at most 4% of the base's logic instances may be
 added, removed, resized or moved. Filler, decap and tap cells are counted
-apart, since they carry no logic.
+apart, since they carry no logic, and so are the spare cells and their tie
+cells.
 
 Each round is timed with an extraction that equals the sign-off's, and is
 proved equivalent to the base's synthesis netlist with its logic, clock tree,
