@@ -3,23 +3,8 @@
 # the technology LEF's, and a database keeps them, so each cut layer gets the
 # LEF's own value back before extraction.
 read_db $::env(EXTRACT_ODB)
-set tech [ord::get_db_tech]
-set layer ""
-set cuts 0
-set channel [open $::env(TECH_LEF)]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-    set layer [$tech findLayer $name]
-  } elseif {[regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && $layer ne "NULL" && $layer ne ""
-            && [$layer getType] eq "CUT"} {
-    $layer setResistance $ohms
-    incr cuts
-  }
-}
-close $channel
-if {$cuts < 5} {
-  error "only $cuts cut resistances found in $::env(TECH_LEF)"
-}
+source [file dirname [info script]]/../flow/lef_cuts.tcl
+apply_lef_cut_resistances $::env(TECH_LEF)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -27,23 +27,8 @@ file mkdir $repair_dir
 # and the incremental route below needs them as they are.
 set extract_script {
 read_db @ODB@
-set tech [ord::get_db_tech]
-set cuts 0
-set layer NULL
-set channel [open @LEF@]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-    set layer [$tech findLayer $name]
-  } elseif {[regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && $layer ne "NULL"
-            && [$layer getType] eq "CUT"} {
-    $layer setResistance $ohms
-    incr cuts
-  }
-}
-close $channel
-if {$cuts < 5} {
-  error "only $cuts cut resistances found in @LEF@"
-}
+source @CUTS@
+apply_lef_cut_resistances @LEF@
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file @RULES@
 write_spef @SPEF@
@@ -51,6 +36,7 @@ write_spef @SPEF@
 set channel [open $repair_dir/extract.tcl w]
 puts $channel "# Written by flow/finish.tcl: the routed database extracted as sign-off extracts it"
 puts $channel [string map [list @ODB@ $design_input @LEF@ $::env(TECH_LEF) @SPEF@ $repair_dir/route.spef \
+  @CUTS@ [file normalize [file dirname [info script]]/lef_cuts.tcl] \
   @RULES@ $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules] $extract_script]
 close $channel
 exec openroad -exit -no_init -threads $::env(FLOW_THREADS) $repair_dir/extract.tcl > $repair_dir/extract.log 2>@1

@@ -26,9 +26,8 @@ write_verilog -remove_cells $spacers $view_dir/demura.v
 write_verilog -include_pwr_gnd $view_dir/demura_pwr.v
 
 # Parasitics, with the via resistances of the sign-off's extraction
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source [file dirname [info script]]/lef_cuts.tcl
+apply_lef_cut_resistances $::env(TECH_LEF)
 # The kit's rules hold one nominal process corner, so one extraction serves
 # every corner. As in sign-off, the slow corner takes 1.12 times its
 # capacitance and the fast corner 0.88 times, through the SPEF's C_UNIT.
