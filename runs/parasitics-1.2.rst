@@ -1,0 +1,143 @@
+Flow parasitics fitted to the sign-off's extraction (release 1.2)
+=================================================================
+
+Cause
+-----
+
+Every physical stage loads the platform's ``setRC.tcl`` and repairs on the
+parasitics that it gives. That file sets the cuts Via1 to Via4 to 2 ohm
+(the technology LEF has 20), TopVia1 to 0.4 ohm (LEF 4) and Metal1's
+capacitance to nearly zero, and its layer and Steiner values come from other
+designs. Sign-off extracts with OpenRCX, the kit's rules and the LEF's cut
+resistances. On release 1.1's final database (run rel11) the global-route
+estimate read the worst setup slack at 8.2815 ns as +0.364 ns where sign-off
+read +0.052 ns, and over sign-off's 100 worst endpoints it read them 0.34 ns
+better in median and up to 0.96 ns better. The finish stage's repair on the
+extraction has been closing that gap.
+
+Method
+------
+
+``make rc-fit RC_ODB=... RC_SIGNOFF=...`` runs ``flow/rc_fit.tcl`` and
+``flow/rc_fit.py`` on a routed database and the sign-off run that read it,
+and writes ``flow/rc_fitted.tcl``. The session estimates the database again
+with unit resistance and capacitance on one layer and zero on the rest, so
+that each net's total in the written SPEF is its global-route length on that
+layer. Two more runs give the via resistance of each estimate with the LEF's
+cuts and nothing else, and two give each net's Steiner length with the signal
+or the clock wire RC. Each net's total C and R of the sign-off's nominal SPEF
+is then fitted to its lengths by non-negative least squares, with the via
+resistance held at the LEF's. The fit is at the nominal corner, because the
+stages scale the capacitance by 1.12 and 0.88 themselves.
+
+The guides come from the final database. It keeps them for 65,438 of its
+65,501 nets, exactly the nets that sign-off extracts. The finish stage's
+repair changed 4 cells and routed 8 nets again through the incremental global
+route, which writes their new guides, so ``6_grt.odb`` was not needed.
+
+The signal fits take only the 3,895 nets on the worst path of each of the 503
+endpoints within 1 ns of failing at sign-off. Over every signal net the Steiner
+fit gives 0.1607 fF/um, but the critical nets read 0.1682 fF/um, since the
+router detours more in the crowded vertical stage where they run. A first
+fit over every net of 20 um or more, with each net's resistance weighted by
+its capacitance, left the placement estimate's worst slack at +0.451 ns. Left out of the fits are the 1,399 nets that the database marks as
+clock (the clock wire fit takes the 503 nets on the estimator's clock RC),
+nets under 5 um, and nets more than 4 median deviations out in log ratio
+(6 for C and 2 for R in the layer fit). Metal1 and TopMetal1 carry no global route, so they
+keep ``setRC.tcl``'s values.
+
+============  ====================  ====================  ===================
+wire RC       setRC.tcl (ohm/um)    fitted (ohm/um)       setRC.tcl, fitted
+                                                          (fF/um)
+============  ====================  ====================  ===================
+Metal2        2.535                 0                     0.169, 0.119
+Metal3        1.543                 0.100                 0.183, 0.163
+Metal4        0.631                 0.464                 0.166, 0.134
+Metal5        0.684                 0.366                 0.086, 0.179
+signal wire   2.073                 0.974                 0.173, 0.168
+clock wire    2.486                 1.097                 0.145, 0.145
+============  ====================  ====================  ===================
+
+The cuts are set by ``apply_lef_cut_resistances`` (``flow/lef_cuts.tcl``),
+which reads every CUT layer's RESISTANCE from ``$TECH_LEF`` and gives it to
+the database and to the estimator. The fitted file calls it, and the ECO's
+extraction, the finish stage's repair extraction and the hand-off use it in
+place of their own copies. Each of the three gave an extraction of release
+1.1's final database equal to sign-off's (``scripts/same_spef.sh``).
+
+Before and after
+----------------
+
+``make rc-correlation`` on release 1.1's final database against run rel11's
+sign-off. Setup at 8.2815 ns reads the SDC as ``flow/finish.tcl`` does, on
+the slow corner with capacitance times 1.12. The same session on sign-off's
+slow SPEF reads +0.052 ns, as sign-off did. No stage was run with the fitted
+file, and the figures of the 1.2 final database are still to come.
+
+Per net, global-route estimate over sign-off's nominal extraction, median
+(10% to 90%):
+
+=========================  =====  ===================  ===================
+nets                       count  setRC.tcl            fitted
+=========================  =====  ===================  ===================
+signal nets, C             64039  1.74 (1.08 to 3.66)  1.35 (0.91 to 2.73)
+signal nets, R             64039  0.69 (0.44 to 1.12)  1.28 (0.96 to 1.88)
+signal nets over 10 fF, C  12023  1.19 (0.69 to 1.48)  1.04 (0.87 to 1.28)
+signal nets over 10 fF, R  12023  0.89 (0.64 to 1.28)  1.06 (0.91 to 1.21)
+clock-tree nets, C         1399   1.32 (1.02 to 1.67)  1.09 (0.92 to 1.37)
+clock-tree nets, R         1399   0.88 (0.67 to 1.34)  1.13 (0.98 to 1.28)
+=========================  =====  ===================  ===================
+
+Worst slack (ns), and estimate minus sign-off (ns) over the 100 worst
+endpoints of sign-off and of the estimate:
+
+=======================  ============  ============  ==================  ======  ==================  ======
+estimate, RC             WNS estimate  WNS sign-off  sign-off's, median  max     estimate's, median  max
+=======================  ============  ============  ==================  ======  ==================  ======
+global route, setRC.tcl  +0.364        +0.052        +0.340              +0.964  -0.284              +0.446
+global route, fitted     +0.022        +0.052        +0.089              +0.414  -0.135              +0.242
+placement, setRC.tcl     +0.346        +0.052        +0.269              +0.590  -0.284              +0.464
+placement, fitted        +0.327        +0.052        +0.305              +0.581  -0.025              +0.509
+=======================  ============  ============  ==================  ======  ==================  ======
+
+Note that sign-off's 100 worst endpoints are, by their choice, those that the
+estimate reads too well, and the estimate's own 100 worst are those that it
+reads too badly, so the truth lies between the two columns.
+
+What still differs
+------------------
+
+- The global-route estimate puts a via at every pin and every layer change
+  of the guides, 583,501 in all against the router's 446,044. At the LEF's
+  20 ohm, its via resistance alone is 1.23 times the extracted total of the
+  median critical net, so the fit gives Metal2 no resistance of its own and
+  Metal3 only 0.10 ohm/um, and R still reads high.
+- Short nets read high in C (1.35 in median over every signal net), because
+  a guide runs from gcell centre to gcell centre. Nets over 10 fF read 1.04.
+- The placement estimate is about as far from sign-off after the fit as
+  before. Steiner trees see neither detours nor via stacks, and the fit moves
+  its error from the sign-off's worst endpoints to the estimate's own.
+- The figures are of the final database, whose placement and guides come
+  after detailed routing and the finish stage's repair. The tree and
+  global-route stages see their own, earlier placement.
+
+Repair margins
+--------------
+
+A repair that leaves an endpoint at margin m on the estimate leaves it at
+m minus (estimate minus sign-off) at sign-off, at the same period. After the
+fit, that difference over sign-off's 100 worst endpoints is +0.089 ns in
+median, +0.247 ns at the 90th percentile and +0.414 ns at most on the global
+route, and +0.305, +0.476 and +0.581 ns on placement.
+
+- Global-route repair (``flow/route.tcl``, now 0.2 ns): only the finish
+  stage's upsizing on the extraction follows it, so it should cover the 90th
+  percentile, 0.25 ns. Before the fit the same 0.2 ns covered less than the
+  median (0.34 ns).
+- Tree repair (``flow/cts.tcl``, now 0.1 ns): the global-route repair
+  follows it on a better estimate, so the median is enough, 0.3 ns. Before
+  the fit the median was 0.27 ns.
+
+These are read on the base at 8.2815 ns. The stages repair at 8.0 ns, so the
+base keeps a further 0.28 ns, which the ECO to 8.0 ns does not have. Neither
+margin was tried in a run.
