@@ -138,6 +138,23 @@ route, and +0.305, +0.476 and +0.581 ns on placement.
   follows it on a better estimate, so the median is enough, 0.3 ns. Before
   the fit the median was 0.27 ns.
 
+The stages' own databases tell the same. The session of
+``scripts/rc_correlation.tcl`` was run by hand on run rel11's ``6_grt.odb``
+(global route) and ``5_cts.odb`` (placement estimate), and each endpoint's
+slack was set against sign-off's on the final database. The 6_grt figures
+include the effect of the finish stage's repair, and the 5_cts figures that
+of the global-route repair as well, which is why the tree's differences read
+smaller there than on the final database.
+
+=======================  ==========  ==================  ======  ======
+estimate, RC             database    sign-off's, median  90%     max
+=======================  ==========  ==================  ======  ======
+global route, setRC.tcl  6_grt.odb   +0.332              +0.631  +0.964
+global route, fitted     6_grt.odb   +0.081              +0.247  +0.412
+placement, setRC.tcl     5_cts.odb   +0.214              +0.417  +0.578
+placement, fitted        5_cts.odb   +0.237              +0.464  +0.586
+=======================  ==========  ==================  ======  ======
+
 These are read on the base at 8.2815 ns. The stages repair at 8.0 ns, so the
 base keeps a further 0.28 ns, which the ECO to 8.0 ns does not have. Neither
 margin was tried in a run.
