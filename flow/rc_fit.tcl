@@ -9,6 +9,7 @@ foreach name {RC_ODB RC_SIGNOFF_SLOW_SPEF RC_WORK} {
 }
 set work $::env(RC_WORK)
 file mkdir $work
+file delete {*}[glob -nocomplain $work/*.spef $work/*.txt]
 
 define_corners slow
 read_liberty -corner slow $::env(STDCELL_SLOW_LIB)
@@ -31,7 +32,7 @@ foreach net [[ord::get_db_block] getNets] {
 close $channel
 
 # Nets on the worst path of every endpoint within 1 ns of failing at 8.2815 ns
-# on the sign-off's extraction, which the fit weighs apart
+# on the sign-off's extraction; the signal fits take only these
 read_spef -corner slow $::env(RC_SIGNOFF_SLOW_SPEF)
 set ::env(PERIOD) 8.2815
 set ::clock_tree_built 1

@@ -8,6 +8,7 @@ foreach name {RC_ODB RC_PARASITICS RC_OUT} {
 }
 set parasitics $::env(RC_PARASITICS)
 set out $::env(RC_OUT)
+file delete {*}[glob -nocomplain ${out}_*]
 
 define_corners slow
 read_liberty -corner slow $::env(STDCELL_SLOW_LIB)
