@@ -60,6 +60,9 @@ place: $(BUILD)/4_place.odb
 # Timing ECO to 8.0 ns on the base's final database
 include eco/eco.mk
 
+# Wire RC fitted to the sign-off's extraction
+include flow/rc.mk
+
 # Sign-off
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_bench

@@ -6,7 +6,7 @@ ECO_BUILD := $(BUILD)_eco
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_ROUNDS := 1
 ECO_LAST := $(ECO_BUILD)/round$(lastword $(ECO_ROUNDS))
-ECO_SCRIPTS := eco/eco.mk eco/round.tcl eco/extract.tcl eco/timing.tcl eco/count.py flow/common.tcl flow/config.mk flow/spares.tcl $(SDC_FILES)
+ECO_SCRIPTS := eco/eco.mk eco/round.tcl eco/extract.tcl eco/timing.tcl eco/count.py flow/common.tcl flow/config.mk flow/rc_fitted.tcl flow/lef_cuts.tcl flow/spares.tcl $(SDC_FILES)
 
 define eco_stamp_rule
 $(ECO_STAMPS)/$(1): $(2) FORCE

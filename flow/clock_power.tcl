@@ -17,6 +17,7 @@ foreach lib $::env(SRAM_TYP_LIBS) {
 }
 read_db $design_input
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/rc_fitted.tcl
 set ::env(PERIOD) [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 8.2815}]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -33,8 +33,10 @@ if {[file extension $design_input] eq ".odb"} {
 
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Layer resistance and capacitance of the kit's flow
+# Layer resistance and capacitance of the kit's flow, then the values fitted
+# to the sign-off's extraction of this design and the LEF's cut resistances
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/rc_fitted.tcl
 
 # Every supply port of a macro must carry a Metal4-Metal5 via of its net
 # check_power_grid counts a macro as joined when any one of its supply shapes

@@ -351,7 +351,10 @@ estimate_parasitics -placement
 
 # Slew and capacitance, then setup repair at the slow corner and hold at both
 # The margins keep the SRAM data inputs under their typical-corner slew limit,
-# which is lower than the slow corner's.
+# which is lower than the slow corner's. The placement estimate reads about
+# 0.3 ns better than sign-off with the fitted wire RC as with the kit's, since
+# Steiner trees see neither detours nor via stacks, so the setup margin stays
+# at 0.1 ns and the global-route repair closes the rest on a closer estimate.
 repair_design -slew_margin 20 -cap_margin 15
 remove_rebuffer_chains
 estimate_parasitics -placement

@@ -6,12 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Repair on the sign-off's extraction
-# The flow's own parasitics read the routed layout up to 0.5 ns better than
-# sign-off on the weak fan-out trees, since its RC settings keep the cut
-# resistances at a tenth of the technology LEF's. Once the clock trees were
-# built for power, one such path missed the base period at sign-off by 98 ps,
-# one SRAM data input was over its slew limit and one register output over its
-# capacitance limit, all of them good on the flow's parasitics. The routed
+# The flow's estimates are fitted to the sign-off's extraction, but a guide is
+# not a route, and the global-route estimate still reads a few endpoints up to
+# 0.4 ns better than sign-off. Before the fit such paths missed the base
+# period at sign-off by 98 ps, and left one SRAM data input over its slew limit
+# and one register output over its capacitance limit. The routed
 # database is therefore extracted as sign-off extracts it (the kit's rules,
 # the LEF's cut resistances, capacitance times 1.12 at the slow corner and
 # 0.88 at the fast one) and repaired on that: slew and capacitance by

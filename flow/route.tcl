@@ -69,19 +69,22 @@ file delete $congestion_file
 global_route -congestion_report_file $congestion_file -allow_congestion -verbose
 
 # Repair on the global route
-# Sign-off read the first routed pass about 0.4 ns worse than this estimate
-# on the vertical stage's fanout trees. The flow's period is already 0.28 ns
-# below the base period, so setup is repaired with 0.2 ns more.
+# On the fitted wire RC this estimate reads sign-off's 100 worst endpoints
+# 0.09 ns better in median and 0.41 ns at most (release 1.1's layout). Setup
+# is repaired at the flow's 8.0 ns with 0.1 ns more, so that the median
+# endpoint meets 8.0 ns at sign-off and the base keeps the 0.28 ns between
+# the periods for the rest. The old 0.2 ns was set against 0.34 ns of
+# optimism, and would now spend power on paths that already meet.
 # The slew margin is wider here than at the tree. Detailed routing lengthened
 # the SRAM write-data wires, which one-size gates such as o21ai drive, and
 # sign-off read 0.618 ns at an A_DIN pin against the macro's 0.595 ns.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 35 -cap_margin 15
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 remove_rebuffer_chains
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffering -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -verbose
 
 # Delay cells are kept from synthesis only, so hold repair may use them here
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -15,7 +15,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_TIMES)
 endef
 
-PHYSICAL_SCRIPTS := flow/stages.mk flow/common.tcl flow/config.mk
+PHYSICAL_SCRIPTS := flow/stages.mk flow/common.tcl flow/config.mk flow/rc_fitted.tcl flow/lef_cuts.tcl
 PHYSICAL_SETTINGS := PERIOD=$(PERIOD) THREADS=$(FLOW_THREADS) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
 
 # Stages follow the contents of their inputs through stamps, not file dates
