@@ -327,6 +327,92 @@ checked against the reports, and the method was changed as the table says
        dummies.
      - none needed
 
+Spare cells, parasitics and hand-off views (release 1.2)
+-------------------------------------------------------
+
+The plan of release 1.2 (spare cells, flow parasitics fitted to the
+sign-off's extraction, antenna figures in the abstract, OCV in the timing
+models and a CDL view) was reviewed in the same way, hunting faults in the
+flow's steps and in what a chip does with the views. Each case below was
+checked against the tools on this machine, and the method was changed as the
+table says (rows R18 to R24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - serious
+     - A spare flip-flop with a tied clock stops the flow. ``check_setup`` in
+       placement reports it as an unclocked register, and the scan stitcher,
+       the scan shift netlist and the scan view writer stop on a flop
+       "clocked from ''".
+     - Each spare flip-flop is an ordinary sink of the free-running ``clk``
+       and sits in a scan chain. Only its data input and its reset are tied.
+     - ``make place`` in CI, and the scan shift through every chain of both
+       final layouts (``tests/scan/run.sh``)
+   * - R19
+     - serious
+     - ``write_timing_model`` sets the SDC's derates aside, so a model written
+       "with the derate" equals the nominal one, and the chip's derates never
+       reach the checks at the block's inputs.
+     - Each input's setup and hold tables take that pin's derated figure,
+       measured port by port (``flow/handoff_ocv.py``).
+     - the hand-off comparison of check arcs with the block's OCV figures at
+       every corner, and the untreated model failing the same comparison in
+       every hand-off run
+   * - R20
+     - serious
+     - A derated clock-to-output arc serves early and late alike, so the
+       chip's hold at its receivers would read the late value, about
+       0.14 ns optimistic at the fast corner.
+     - The delay arcs stay nominal, and the chip derates them like any
+       cell's.
+     - the read-back of each model with the delivered SDC's derates, which
+       must give the block's early and late clock-to-output within 10 ps
+   * - R21
+     - serious
+     - ``write_cdl`` without the SRAM CDLs stops with ODB-0287, and a pin
+       that it cannot match is only logged (ODB-0286) and lands on an
+       unconnected net.
+     - The kit's cell CDL and both SRAM CDLs are named in place, and the
+       hand-off fails on any ODB-0286 line.
+     - the pin-by-pin read-back of the CDL against the Verilog netlist
+       (``scripts/handoff_check_cdl.py``), SRAM bus pins included
+   * - R22
+     - serious
+     - A fit to the slow extraction counts the 1.12 corner factor twice,
+       since the stages scale the capacitance themselves, and a table on the
+       database that was fitted is in-sample.
+     - The fit is made at the nominal corner, and the table is given again
+       on the final database of release 1.2.
+     - the run record "Flow parasitics fitted to the sign-off's extraction"
+       (``make rc-fit``, ``make rc-correlation``)
+   * - R23
+     - moderate
+     - Setup margins sized for the old optimism (0.1 ns at the tree, 0.2 ns
+       at global route, against 0.34 ns of optimism in median) over-repair
+       on agreeing parasitics, and the power goals leave about 1.7 mW of
+       clock and 2.8 mW in all.
+     - The global-route margin falls to 0.1 ns, from the after-fit table.
+       The tree keeps 0.1 ns, since its placement estimate did not move.
+     - the power goals at sign-off of both revisions
+   * - R24
+     - moderate
+     - OpenROAD's ``check_antennas`` reads only a pin's gate and diffusion
+       areas, so the block's own wire on an input is invisible to the chip.
+     - The abstract also states the block's partial metal and cut areas and
+       its cumulative ratio per pin, and the integration notes give each
+       pin's worst ratio and what the chip must keep.
+     - the antenna read-back of the hand-off
+       (``scripts/handoff_check_antenna.tcl``) and the table of the
+       integration notes
+
 Surviving mutants
 -----------------
 

@@ -108,8 +108,10 @@ proc insert_spares {} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set clock [$block findNet clk]
   set scan_enable [$block findNet scan_en]
-  if {$clock eq "NULL" || $scan_enable eq "NULL"} {
-    error "spare flip-flops need the nets clk and scan_en"
+  set power [$block findNet VDD]
+  set ground [$block findNet VSS]
+  if {$clock eq "NULL" || $scan_enable eq "NULL" || $power eq "NULL" || $ground eq "NULL"} {
+    error "spare cells need the nets clk, scan_en, VDD and VSS"
   }
   set modules 0
   foreach entry [spare_sites] {
@@ -147,8 +149,11 @@ proc insert_spares {} {
     [$flop findITerm CLK] connect $clock
     [$flop findITerm SCE] connect $scan_enable
 
-    # The tree builder refuses a dont_touch flip-flop
+    # Supplies first, since global_connect skips a dont_touch cell (ODB-0383),
+    # and the tree builder refuses a dont_touch flip-flop
     dict for {name inst} $cells {
+      [$inst findITerm VDD] connect $power
+      [$inst findITerm VSS] connect $ground
       if {$name ne "flop"} {
         $inst setDoNotTouch 1
       }
@@ -189,6 +194,17 @@ proc spare_faults {} {
   }
   if {[llength $prefixes] == 0} {
     return [list "no spare modules"]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach {pin net_name} {VDD VDD VSS VSS} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getName] ne $net_name} {
+        lappend faults "[$inst getName] $pin is not on $net_name"
+      }
+    }
   }
   foreach prefix $prefixes {
     foreach {name master_name pins} $::spare_module {
@@ -232,7 +248,11 @@ proc spare_faults {} {
         lappend faults "net ${prefix}_$tie joins [lsort $pins]"
       }
     }
-    foreach {name master_name} [concat [lmap {tie gates} $::spare_ties {list tie$tie sg13g2_tielo}] tiehi sg13g2_tiehi] {
+    set ties {tiehi sg13g2_tiehi}
+    foreach {tie gates} $::spare_ties {
+      lappend ties tie$tie sg13g2_tielo
+    }
+    foreach {name master_name} $ties {
       set inst [$block findInst ${prefix}_$name]
       if {$inst eq "NULL"} {
         lappend faults "${prefix}_$name is missing"
