@@ -64,3 +64,64 @@ runs of the routed layout. The scan shift of run sp1's placement passed on
 all nine chains (641 or 642 flip-flops in the ``clk`` chains, 268 in the
 ``apb_pclk`` chain), with the spare flip-flops shifting like any other, and
 ``scripts/check_floorplan.py`` passed on it.
+
+Closure run r12
+---------------
+
+Run r12 built the new layout from release 1.1's synthesis netlist (the RTL
+and synthesis script are unchanged) with the fitted wire RC and the margins
+of "Flow parasitics fitted to the sign-off's extraction" (0.1 ns at the tree
+and at global route), then ran ``make signoff SIGNOFF_FLAGS=--record``. It
+was the only closure run of the new layout. Setup and hold at each stage, on
+the flow's own estimate (placement and tree: Steiner, global route: guides),
+against run r11 of release 1.1:
+
+=======================  =================  =================  =================  =================
+stage                    r11 setup 8.2815   r12 setup 8.2815   r11 setup 8.0      r12 setup 8.0
+=======================  =================  =================  =================  =================
+placement                -0.032             +0.128             -0.314             -0.154
+clock tree               +0.276             +0.259             +0.100             +0.101
+global route             +0.400             +0.330             +0.160             +0.088
+routed, sign-off's       -0.098             -0.017             --                 --
+extraction, before the
+post-route repair
+=======================  =================  =================  =================  =================
+
+Hold at the fast corner was +0.050 and +0.049 ns after the tree, +0.045 and
++0.044 ns at global route (r11, r12). The global-route repair now reads its
+paths much as sign-off will, so it stops closer to the flow's period (+0.088
+against +0.160 ns at 8.0 ns), and the routed layout read 17 ps short of the
+base period on the sign-off's extraction, against 98 ps in release 1.1.
+Cells and cell area, r11 and r12:
+
+=======================  ====================  ====================
+stage                    r11                   r12 (spares in)
+=======================  ====================  ====================
+clock tree               64,775, 887,285 um2   65,826, 901,011 um2
+global route             65,978, 897,446 um2   66,933, 909,156 um2
+=======================  ====================  ====================
+
+The spares add 1,050 cells and 14,833 um2, so the repairs of run r12 used
+about 3,100 um2 less than those of run r11.
+
+What the post-route repair changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``reports/finish_repair.txt`` of run r12::
+
+    before: setup WNS -0.017 ns (slow, 8.2815 ns), hold WNS 0.020 ns (fast), slew violations 1, capacitance violations 1
+    split gen_bank\[2\].u_bank.u_high.wdata\[13\]: 2 of 2 loads behind a buffer at 665.7 210.0 um
+    split u_interp.u_gray.pixel_delay\[61\]: 1 of 2 loads behind a buffer at 1274.6 262.6 um
+    after the repair, before legalization: setup WNS 0.124 ns (slow, 8.2815 ns), hold WNS 0.020 ns (fast), slew violations 0, capacitance violations 1
+    changed sg13g2_buf_1 -> sg13g2_buf_2 fanout2150
+    changed new -> sg13g2_buf_4 electrical_buffer_06887
+    changed new -> sg13g2_buf_4 electrical_buffer_16888
+    cells changed: 3, nets routed again: 6
+
+It changed 3 cells (4 in release 1.1): one upsized fan-out buffer for setup,
+and two buffers that split an SRAM write-data net over its slew limit and the
+register output ``pixel_delay[61]`` over its capacitance limit, the same two
+classes of net as in release 1.1. Why the fitted estimate still reads these
+two nets within their limits was not examined. The capacitance count of 1
+after the split is read on the unrouted new nets; the sign-off's
+``electrical`` check passed on the routed result.
