@@ -71,8 +71,8 @@ Before and after
 ``make rc-correlation`` on release 1.1's final database against run rel11's
 sign-off. Setup at 8.2815 ns reads the SDC as ``flow/finish.tcl`` does, on
 the slow corner with capacitance times 1.12. The same session on sign-off's
-slow SPEF reads +0.052 ns, as sign-off did. No stage was run with the fitted
-file, and the figures of the 1.2 final database are still to come.
+slow SPEF reads +0.052 ns, as sign-off did. These figures are in-sample: the fit was made on the same database. The
+section below gives them again on release 1.2's own layout.
 
 Per net, global-route estimate over sign-off's nominal extraction, median
 (10% to 90%):
@@ -164,3 +164,60 @@ placement, fitted        5_cts.odb   +0.237              +0.464  +0.586
 =======================  ==========  ==================  ======  ======
 
 These are read on the base at 8.2815 ns.
+
+Release 1.2's final database
+----------------------------
+
+Run r12 built the layout of release 1.2 with the fitted file, and
+``make rc-correlation`` then read its final database against run r12's
+sign-off (``build/demura/rc/correlation.rst``). The fit was not redone, so
+these figures are out of sample.
+
+=========================  =====  ===================  ===================
+nets                       count  setRC.tcl            fitted
+=========================  =====  ===================  ===================
+signal nets, C             64240  1.74 (1.08 to 3.65)  1.34 (0.91 to 2.72)
+signal nets, R             64240  0.69 (0.44 to 1.12)  1.28 (0.96 to 1.88)
+signal nets over 10 fF, C  12115  1.19 (0.68 to 1.49)  1.04 (0.87 to 1.28)
+signal nets over 10 fF, R  12115  0.89 (0.63 to 1.28)  1.06 (0.91 to 1.21)
+clock-tree nets, C         1417   1.31 (1.01 to 1.68)  1.09 (0.91 to 1.36)
+clock-tree nets, R         1417   0.88 (0.67 to 1.35)  1.13 (0.98 to 1.29)
+=========================  =====  ===================  ===================
+
+=======================  ============  ============  ==================  ======  ==================  ======
+estimate, RC             WNS estimate  WNS sign-off  sign-off's, median  max     estimate's, median  max
+=======================  ============  ============  ==================  ======  ==================  ======
+global route, setRC.tcl  -0.128        +0.124        +0.015              +0.769  -0.537              +0.155
+global route, fitted     +0.329        +0.124        +0.086              +0.386  -0.182              +0.295
+placement, setRC.tcl     -0.035        +0.124        +0.224              +0.517  -0.481              -0.215
+placement, fitted        +0.309        +0.124        +0.302              +0.576  -0.217              +0.448
+=======================  ============  ============  ==================  ======  ==================  ======
+
+The per-net ratios are those of the in-sample table to two digits. The
+median error over sign-off's 100 worst endpoints is 0.09 ns as before, but
+the worst slack still reads 0.205 ns better on the global-route estimate
+(+0.329 against +0.124 ns), not within the 0.1 ns that was hoped for.
+Sign-off's 14 worst endpoints are all ``mid_rows_v2`` registers of the
+vertical stage, which the estimate reads 0.10 to 0.36 ns better. Their paths
+run from the weight registers through fan-out trees of 1x and 2x buffers
+into the carry-save chain. On sign-off's worst path (to
+``gen_plane[4].mid_rows_v2[5]``, +0.133 ns at sign-off, +0.492 ns estimated)
+the long nets read 3 to 26% less capacitance on the estimate than in the
+extraction, while their resistance agrees within about 15%:
+
+===========================  ==================  ==================
+net                          C, sign-off / est.  R, sign-off / est.
+===========================  ==================  ==================
+``u_vstage.weight[0]``       128.6 / 95.4 fF     575 / 513 ohm
+``net2427`` (buffer tree)    103.5 / 92.6 fF     980 / 1000 ohm
+``net1784`` (buffer tree)    56.8 / 48.5 fF      698 / 730 ohm
+``_015318_`` (carry-save)    35.1 / 28.4 fF      289 / 336 ohm
+===========================  ==================  ==================
+
+These nets run through the densest part of the vertical stage. Whether the
+missing capacitance is coupling or detour was not measured, but one fitted
+value per layer is an average over the design and cannot follow such a
+local difference. The flow therefore keeps the
+post-route repair on the extraction as its last guard. On run r12 that
+repair upsized one fan-out buffer of such a tree and split two nets over
+their limits ("Layout of release 1.2").
