@@ -137,3 +137,29 @@ nets, and passed ``--only frozen,equiv``::
 
 against the new base's 66,046 logic instances. The sign-off's figures for
 the revision are in the release record of 1.1.
+
+Release 1.2: the same round on the layout with spare cells
+----------------------------------------------------------
+
+Release 1.2 laid the base out again with spare cells and fitted wire RC
+(run record "Layout of release 1.2"), and ``make eco`` ran round 1, unchanged,
+on its final database (run r12). At 8.0 ns the base had 12 failing
+endpoints, all ``mid_rows_v2`` registers of the vertical stage, behind the
+same fan-out trees::
+
+    round 0: setup WNS -0.158 ns, TNS -0.792 ns (slow), hold WNS 0.020 ns (fast)
+
+Round 1 resized 23 cells: fan-out buffers (11 ``buf_1`` to ``buf_2``, 5
+``buf_2`` to ``buf_4``, 2 ``buf_4`` to ``buf_8``, 1 ``buf_8`` to ``buf_16``),
+two inverters and two ``nor2``, and its detailed
+route added one antenna diode. It removed 154 fillers, put back 139,
+rerouted 46 nets, found every spare cell unchanged, and passed
+``--only frozen,equiv``::
+
+    round  WNS ns  TNS ns  hold ns  added  removed  resized  moved  filler +/-  touched  total  total %  frozen, equiv
+     base  -0.158  -0.792    0.020      0        0        0      0       +0/-0        0      0     0.00              -
+        1   0.102   0.000    0.020      1        0       23      0   +139/-154       24     24     0.04     pass, pass
+
+against the new base's 65,921 logic instances, the 1,050 spare cells and
+their ties counted apart. The sign-off's figures for the revision are in the
+release record of 1.2.
