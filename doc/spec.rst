@@ -38,7 +38,10 @@ fast_1p32V_m40C, with 5% OCV on cells and nets.
 The base revision is synthesized, placed, clocked and repaired against
 8.0 ns and signed off at 8.2815 ns from the same SDC, because the ECO to
 125 MHz may only resize, add or move standard cells on at most 4% of the
-instances. After detailed routing the flow extracts the layout as sign-off
+instances. From release 1.2 the flow's stages estimate wires with resistance
+and capacitance per layer fitted to the sign-off's extraction of this design
+at its nominal corner, and take the cut resistances from the technology LEF.
+After detailed routing the flow extracts the layout as sign-off
 does and repairs it at 8.2815 ns: nets over their slew or capacitance limit,
 setup by upsizing, and hold at the fast corner, with registers, macros and
 the clock trees left as they are. Every base run records the endpoints with
