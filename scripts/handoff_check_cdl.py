@@ -7,6 +7,7 @@ import re
 import sys
 
 BUS_PIN = re.compile(r"(.+)<(\d+)>$")
+UNCONNECTED = re.compile(r"_unconnected_\d+")
 
 
 def logical_lines(file_name):
@@ -220,6 +221,7 @@ def main(cdl_file, verilog_file, master_files):
     # Pin by pin, in the order of the master's .SUBCKT line
     compared = 0
     bus_compared = 0
+    open_pins = {}
     counts = {}
     for instance, cdl in cdl_instances.items():
         if instance not in verilog_instances:
@@ -255,17 +257,29 @@ def main(cdl_file, verilog_file, master_files):
                 expected = verilog["connections"].get(pin)
                 used.add(pin)
             compared += 1
-            if expected != net:
+            # write_cdl names each open pin's net _unconnected_N; it must be open in Verilog and nowhere else
+            if expected is None and UNCONNECTED.fullmatch(net):
+                open_pins[net] = open_pins.get(net, 0) + 1
+            elif expected != net:
                 faults.append(f"{instance}/{pin} ({master}): CDL {net}, Verilog {expected}")
         unused = set(verilog["connections"]) - used
         if unused:
             faults.append(f"{instance} ({master}): Verilog pins {sorted(unused)} not on the .SUBCKT line")
+
+    shared = sorted(net for net, count in open_pins.items() if count > 1)
+    if shared:
+        faults.append(f"open-pin nets on more than one pin: {shared[:5]}")
+    connected_opens = sorted({net for instance in cdl_instances.values() for net in instance["nets"]
+                              if UNCONNECTED.fullmatch(net)} - set(open_pins))
+    if connected_opens:
+        faults.append(f"open-pin nets on pins that Verilog connects: {connected_opens[:5]}")
 
     for master, count in sorted(counts.items()):
         if master.startswith("RM_"):
             print(f"{master}: {count} instances, {len(masters[master]['pins'])} pins each")
     print(f"{len(cdl_instances)} CDL instances of {len(counts)} masters, {compared} pins compared, "
           f"{bus_compared} of them macro bus bits; {len(cdl_ports)} ports")
+    print(f"open pins (open in both): {len(open_pins)}")
     print("left out of the CDL (no devices in the master CDL): "
           + (", ".join(f"{count} {master}" for master, count in sorted(left_out.items())) or "none"))
     if faults:
