@@ -125,3 +125,39 @@ classes of net as in release 1.1. Why the fitted estimate still reads these
 two nets within their limits was not examined. The capacitance count of 1
 after the split is read on the unrouted new nets; the sign-off's
 ``electrical`` check passed on the routed result.
+
+Sign-off and hand-off of run r12
+--------------------------------
+
+Both sign-off runs of r12 passed, with the power goals::
+
+    SIGNOFF PASS demura: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS demura_eco: 31 passed; not applicable: levels, faults, record
+
+``record`` only wrote ``runs/signoff.csv`` here. The kit's extra DRC rules
+ran on both layouts and passed (4,164 s for the base). Every own check
+passed (scan shift through all nine chains of both layouts, four-state
+reset, the redundancy proofs, floorplan, ECO endpoints and the ECO's
+extraction). The base was 0.50 mW and 0.26 mW of clock above release 1.1:
+
+==========================  ==============  ==============  ==============  ==============
+figure                      r11 base        r12 base        r11 ECO         r12 ECO
+==========================  ==============  ==============  ==============  ==============
+power (typical workload)    70.23 mW        70.73 mW        72.68 mW        73.20 mW
+clock power                 15.68 mW        15.94 mW        16.23 mW        16.50 mW
+setup WNS (slow)            +0.052 ns       +0.124 ns       +0.096 ns       +0.102 ns
+hold WNS (fast)             +0.022 ns       +0.020 ns       +0.022 ns       +0.020 ns
+cell area                   897,792 um2     909,328 um2     897,854 um2     909,432 um2
+==========================  ==============  ==============  ==============  ==============
+
+The hand-off of run r12 then stopped at the CDL read-back of the base::
+
+    spare_r0c02_inv1/Y (sg13g2_inv_2): CDL _unconnected_19, Verilog None
+    check_cdl: 675 differences between build/demura/handoff/demura.cdl and build/demura/handoff/demura_pwr.v
+
+``write_cdl`` puts every open pin on a net of its own, ``_unconnected_N``,
+and the 675 open outputs of the spare gates were the first open pins that
+the read-back had met. It now accepts such a net only on a pin that the
+Verilog netlist also leaves open, and fails when two pins share one (seen
+on a copy of the CDL with two spare outputs on ``_unconnected_0``). With that
+fix ``make handoff-both`` was run again on run r12's layouts (run r12h).
