@@ -283,7 +283,7 @@ figures without the early clock-to-output.
 Not checked: a chip that derates cell checks would count the OCV twice, and
 nothing in the views can stop that. The ``shift`` SDC is still read against
 the ``func`` model only to show that it reads.
-=======
+
 Antenna figures and CDL (release 1.2)
 -------------------------------------
 
