@@ -34,10 +34,11 @@ of hold uncertainty on each clock, and the port budgets of the interface
 document. The Liberty view gives the insertion delay from the ``clk`` pin to
 the port registers, which the chip's tree must balance against its own
 source and sink registers. Measured from the ``clk`` pin with no driver in
-front of it, the mean arrival at the registers is 2.44 ns at the slow corner
-in both revisions of release 1.1 (2.27 ns in release 1.0, whose tree was
-built from 16x buffers), and the registers' arrivals spread over about
-0.5 ns (0.48 ns at the clock-tree stage of run r11).
+front of it, the mean arrival at the registers is 2.45 ns at the slow corner
+in both revisions of release 1.2 (run r12), against 2.44 ns in release 1.1
+and 2.27 ns in release 1.0, whose tree was built from 16x buffers. The
+registers' arrivals spread over about 0.5 ns (0.54 ns at the clock-tree stage
+of run r12).
 
 Which revision to use
 ---------------------
@@ -198,8 +199,8 @@ kit's view at -55 C, the nearest it has.
 
 Each timing model is written with only its own corner loaded, so the fast
 model carries the fast clock-to-output (1.45 ns at the pixel outputs, against
-3.59 ns at the slow corner, in release 1.1). The models are written with no driving cell and
-no load at the ports, since OpenSTA would count them into the arcs, so the
+3.60 ns at the slow corner, in run r12). The models are written with no
+driving cell and no load at the ports, since OpenSTA would count them into the arcs, so the
 chip's own drivers and loads add to them.
 
 On-chip variation in the models
@@ -217,33 +218,34 @@ at the model's corner, once with the sign-off's derates and once without.
 The pin's check table is then moved by the difference, and the nominal value
 must equal the one that OpenSTA wrote within 1 ps, or no model is written.
 The tables are scalar, so the model then gives the block's derated figure of
-that pin. In run o1 the checks moved by these amounts (base
+that pin. In run r12 the checks moved by these amounts (base
 revision, the same in the ECO revision):
 
 ===============  ===================  ===================  ===================  ===================
 corner           setup, ``clk``       hold, ``clk``        setup, ``apb_pclk``  hold, ``apb_pclk``
 ===============  ===================  ===================  ===================  ===================
-slow_1p08V_125C  +0.127 to +0.247 ns  +0.130 to +0.184 ns  +0.038 to +0.284 ns  +0.038 to +0.148 ns
-typ_1p20V_25C    +0.080 to +0.152 ns  +0.081 to +0.113 ns  +0.023 to +0.167 ns  +0.023 to +0.089 ns
-fast_1p32V_m40C  +0.054 to +0.100 ns  +0.055 to +0.073 ns  +0.015 to +0.105 ns  +0.015 to +0.055 ns
+slow_1p08V_125C  +0.132 to +0.263 ns  +0.139 to +0.180 ns  +0.040 to +0.287 ns  +0.040 to +0.156 ns
+typ_1p20V_25C    +0.083 to +0.162 ns  +0.086 to +0.111 ns  +0.024 to +0.169 ns  +0.024 to +0.093 ns
+fast_1p32V_m40C  +0.056 to +0.105 ns  +0.058 to +0.072 ns  +0.016 to +0.106 ns  +0.016 to +0.057 ns
 ===============  ===================  ===================  ===================  ===================
 
 The clock-to-output arcs stay nominal because one table serves both the
 early and the late path. A late value there would also be the chip's early
 arrival at its receivers and make their hold checks optimistic. With the
 chip's 5% derates the nominal arcs give the block's own derated figures, for
-example at the pixel outputs 3.593 ns nominal and 3.773 ns late at the
-latest one and 2.747 ns early at the earliest one at the slow corner, and
-1.448, 1.521 and 1.154 ns at the fast corner (run o1). The insertion delays of the clock pins
-(``min_clock_tree_path`` and ``max_clock_tree_path``) are also nominal.
+example at the pixel outputs 3.597 ns nominal and 3.777 ns late at the
+latest one and 2.778 ns early at the earliest one at the slow corner, and
+1.454, 1.527 and 1.168 ns at the fast corner (run r12, both revisions). The
+insertion delays of the clock pins (``min_clock_tree_path`` and
+``max_clock_tree_path``) are also nominal.
 
 Read with its SDC alone, each model gives the block's early and late
-clock-to-output within 8 ps, and always a little late. OpenSTA writes the
-block's wire to each output pin as the pin's capacitance (up to 3.9 fF),
-and a timer adds it to the chip's load, although the table already holds
-it. The earliest APB output is therefore 8 ps later than the block's at the
-slow corner and 3 ps later at the fast corner (run o1), which the chip's
-hold checks at its receivers do not see.
+clock-to-output within 9 ps, and always a little late. OpenSTA writes the
+block's wire to each output pin as the pin's capacitance (up to 4.2 fF in
+the slow model), and a timer adds it to the chip's load, although the table
+already holds it. The earliest APB output is therefore 7 ps later than the
+block's at the slow corner and 2 ps later at the fast corner (run r12, both
+revisions), which the chip's hold checks at its receivers do not see.
 
 Antenna figures
 ~~~~~~~~~~~~~~~
@@ -275,7 +277,7 @@ on the block. No side areas are stated, because the kit's antenna rules set no
 side-area ratio. The areas are stated on the pin's own layer, and both areas
 are given on every pin, zero where there is nothing.
 
-In the hand-off of release 1.1's base layout (run v1), 159 inputs
+In the hand-off of release 1.2's base layout (run r12), 159 inputs
 drive gates, between 0.1092 um2 (one hold delay cell) and 1.4508 um2
 (``clk``, two 8x buffers). The 23 unused inputs state neither gate nor
 diffusion, and no pin's net holds an antenna diode inside the block. Each of
@@ -285,17 +287,21 @@ inputs with the highest cumulative ratio inside the block are:
 ====================================  ==========  =====  ======
 pin                                   gate (um2)  ratio  layer
 ====================================  ==========  =====  ======
-``clk``                               1.4508      76.61  Metal4
+``clk``                               1.4508      86.85  Metal4
 ``apb_pclk``                          0.7254      34.09  Metal4
-``knot_data[26]``                     0.1092      32.11  Metal2
-``knot_data`` bits 25, 27, 33 and 34  0.1092      32.02  Metal2
+``knot_data`` bits 25 to 27, 33, 34   0.1092      32.02  Metal2
 ``knot_data[32]``                     0.1092      31.14  Metal2
+``knot_data[39]``                     0.1807      26.99  Metal2
+``knot_data[10]``, ``knot_data[11]``  0.1092      26.25  Metal3
 ``pix_in_data[5]``, ``pix_in_de``     0.1092      25.41  Metal3
 ====================================  ==========  =====  ======
 
 Every other input is at 25.4 or below, and no input's via ratio exceeds 0.66.
-The ECO revision's abstract is the same file byte for byte (run v2), since
-its rounds touched no cell on a pin's net. The hand-off writes the whole
+The ratio of ``clk`` was 76.61 in release 1.1. It rose because more of the
+net now runs on Metal4 (116.9 against 102.9 um2), for about the same metal in
+all.
+The ECO revision's abstract is the same file byte for byte (run r12), since
+its round touched no cell on a pin's net. The hand-off writes the whole
 table of pins next to the views (``checks/antenna.rst``).
 
 The chip's antenna check and repair now see each input's gate and each
@@ -305,7 +311,7 @@ at the block's pins, and no diode is needed at a pin that passes. OpenROAD's
 block's own ratios, while the block's gates see the sum of the chip's
 cumulative ratio and the block's. The chip must therefore keep its own
 cumulative ratio on each input net at or below 200 minus the pin's ratio
-above: 123 on ``clk``, 165 on ``apb_pclk`` and 167 on every other input.
+above: 113 on ``clk``, 165 on ``apb_pclk`` and 167 on every other input.
 Where its wire exceeds that, the chip places an ``sg13g2_antennanp`` beside
 the pin. A tool that reads ``ANTENNAMAXAREACAR`` adds the block's ratio
 itself, and the kit's antenna deck on the merged GDS sees both. The chip's
@@ -332,9 +338,12 @@ escapes (``gen_bank\[0\].u_bank.high_rdata\[3\]``).
 
 The hand-off fails on any pin that the CDL names and the LEF lacks, and it
 reads the CDL back against ``demura_pwr.v`` pin by pin, in the order of each
-master's ``.SUBCKT`` line (345,071 pins, among them the 1,380 bus pins of the
-ten SRAMs). The CDL itself was not run through LVS. The sign-off's LVS
-compared the GDS with the database from which the CDL is written.
+master's ``.SUBCKT`` line (349,490 pins in run r12, among them the 1,380 bus
+pins of the ten SRAMs). The 675 outputs of the spare gates are open in the
+Verilog netlist, and ``write_cdl`` puts each on a net of its own
+(``_unconnected_`` and a number), which the read-back accepts only for a pin
+that is open in both. The CDL itself was not run through LVS. The sign-off's
+LVS compared the GDS with the database from which the CDL is written.
 
 Port delays in the SDC
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -347,24 +356,24 @@ for a ``-min`` delay. The delivered SDC gives the same budgets as plain
 numbers against the clock port: the specification's share of the period plus
 that arrival for an input, and the share minus the arrival for an output. The
 arrival changes with the corner, so every corner has its own SDC. For example,
-at the slow corner of the base revision of release 1.1 ``clk`` arrives at the
-reference register 2.559 ns (late) and 2.315 ns (early) after the edge at the
+at the slow corner of the base revision in run r12 ``clk`` arrives at the
+reference register 2.575 ns (late) and 2.330 ns (early) after the edge at the
 ``clk`` pin, which gives:
 
 ==================  ====================  ====================================
 ports               delay                 derivation
 ==================  ====================  ====================================
-``pix_in_*``        ``-max 6.2856``       0.45 x 8.2815 + 2.5589
-``pix_in_*``        ``-min 2.3152``       0 + 2.3152
-``pix_out_*``       ``-max 0.7537``       0.40 x 8.2815 - 2.5589
-``pix_out_*``       ``-min -2.3152``      0 - 2.3152
-``knot_*`` inputs   ``-max 6.6997``       0.50 x 8.2815 + 2.5589
+``pix_in_*``        ``-max 6.3014``       0.45 x 8.2815 + 2.5748
+``pix_in_*``        ``-min 2.3296``       0 + 2.3296
+``pix_out_*``       ``-max 0.7378``       0.40 x 8.2815 - 2.5748
+``pix_out_*``       ``-min -2.3296``      0 - 2.3296
+``knot_*`` inputs   ``-max 6.7155``       0.50 x 8.2815 + 2.5748
 ==================  ====================  ====================================
 
 The arrivals are measured on the final layout and its parasitics with no
 driving cell on the clock ports, because the chip's tree drives them. The
 sign-off drives them through a ``sg13g2_buf_4``, which adds 0.21 ns to the
-slow corner's mean arrival (2.652 ns against 2.437 ns in release 1.1), so its numbers
+slow corner's mean arrival (2.660 ns against 2.452 ns in run r12), so its numbers
 against the port are larger by that much while the budgets at the registers
 are the same. Each SDC states its arrivals and the reference register in a
 comment.
@@ -403,6 +412,20 @@ test, so capture cycles should run at the shift rate.
 
 The ten SRAM macros are not in scan. Their BIST inputs are tied off inside
 the block, so the block gives the chip no test access to them.
+
+Spare cells
+-----------
+
+The layout carries 75 spare modules for a fix in the metal layers alone,
+each with two inverters, two NAND2, a NOR2, an AOI21, an OAI21, an XNOR2, a
+MUX2 and a scan flip-flop, on a grid of 185 x 180 um over the core (the
+specification, section "Spare cells"). Their 750 cells and 300 tie cells are
+in the netlists, the CDL and the GDS, and every spare instance and net is
+named ``spare_r<row>c<column>_*``. The gates' inputs are tied low and their
+outputs are open. The spare flip-flops are clocked by ``clk`` and sit in
+chains 0 to 7, so they shift with the others and capture 0 in functional
+operation. The finish stage lists the modules and their places in
+``reports/spare_cells_final.txt``.
 
 APB registers
 -------------
