@@ -354,3 +354,94 @@ Not checked: the CDL was not run through LVS, and the antenna figures were
 read back only by OpenROAD, which uses the gate and diffusion areas alone. No
 tool on the machine reads the partial areas and ``ANTENNAMAXAREACAR``, so
 those statements were checked for syntax by OpenROAD's LEF reader only.
+
+Release 1.2 (run r12)
+---------------------
+
+Run r12 wrote the views of release 1.2 as the last step of its ``make
+signoff``, from the base's ``build/demura/final.odb`` at 8.2815 ns into
+``build/demura/handoff`` and from the ECO revision's
+``build/demura_eco/final.odb`` at 8.0 ns into ``build/demura_eco/handoff``, at
+three threads one after the other. The first attempt stopped at the CDL
+read-back of the base::
+
+    spare_r0c00_nand0/Y (sg13g2_nand2_2): CDL _unconnected_2, Verilog None
+    check_cdl: 675 differences between build/demura/handoff/demura.cdl and build/demura/handoff/demura_pwr.v
+
+The 675 pins are the outputs of the spare gates, which the Verilog netlist
+leaves open and ``write_cdl`` puts on a net of its own each. The read-back
+now accepts such a net only where the Verilog pin is open too, and fails on
+one that two pins share. ``make handoff-both`` was then run again on the same
+databases and passed every check of both revisions. It took about 9 min for
+the base and 8 min 20 s for the ECO revision, from the time stamps of their
+log folders. The figures below are from those views. Run rel12's views were
+not compared with them.
+
+=====================================  ======================  ======================  ======================
+figure                                 base                    ECO revision            release 1.1
+=====================================  ======================  ======================  ======================
+model against the block, 27 figures    within 1 ps             within 1 ps             within 1 ps (o1)
+at three corners
+untreated model against the block      fails 18 of 27          fails 18 of 27          fails 18 of 27 (o1)
+OCV shift of the checks, slow:         +0.132 to +0.263,       the base's, within      +0.127 to +0.247,
+setup and hold at ``clk`` (ns)         +0.139 to +0.180        0.01 ps                 +0.130 to +0.184 (o1)
+setup and hold at ``apb_pclk`` (ns)    +0.040 to +0.287,       the base's              +0.038 to +0.284,
+                                       +0.040 to +0.156                                +0.038 to +0.148 (o1)
+clock-to-output under the SDC's        1 to 9 ps late          1 to 9 ps late          1 to 8 ps late (o1)
+derates, model against block
+worst antenna ratio of an input        ``clk`` 86.85 (Metal4)  the base's abstract,    ``clk`` 76.61 (v1)
+                                                               byte for byte
+400 um of Metal2 at ``knot_data[0]``   flagged at 442.33,      the same                the same (v1)
+                                       clean with a diode
+CDL read-back: instances, pins         66,971, 349,490         66,972, 349,493         66,046, 345,071 (v1)
+pins open in both netlists             675                     675                     none (v1)
+filler cells left out of the CDL       146,208                 146,193                 146,309 (v1)
+scan chains on ``clk``, flops each     641 or 642              641 or 642              631 or 632
+scan flops that ``scan_en`` reaches    5,398 and 15 gates      5,398 and 15 gates      5,323 and 15 gates
+drivers without parasitics in SPEF     738                     738                     63
+=====================================  ======================  ======================  ======================
+
+Worst slacks at the three corners (setup, hold, ns): the model read back in a
+top with the delivered ``func`` SDC, the netlist with its SPEF and the same
+SDC, and the sign-off (``report.json``, driving cell on the clock ports). The
+release 1.1 columns are run o1's read-backs of run rel11's databases and that
+run's sign-off:
+
+===============  ================  ============  ============  ============  ============
+corner           read-back         base          ECO           1.1 base      1.1 ECO
+===============  ================  ============  ============  ============  ============
+slow_1p08V_125C  model             0.510, 0.163  0.369, 0.163  0.691, 0.197  0.550, 0.197
+slow_1p08V_125C  netlist and SPEF  0.133, 0.129  0.116, 0.129  0.081, 0.108  0.096, 0.108
+slow_1p08V_125C  sign-off          0.124, 0.129  0.102, 0.129  0.052, 0.108  0.096, 0.108
+typ_1p20V_25C    model             1.842, 0.083  1.701, 0.083  1.935, 0.099  1.794, 0.099
+typ_1p20V_25C    netlist and SPEF  1.828, 0.070  1.687, 0.070  1.921, 0.055  1.781, 0.055
+typ_1p20V_25C    sign-off          1.820, 0.070  1.679, 0.070  1.912, 0.055  1.772, 0.055
+fast_1p32V_m40C  model             2.599, 0.026  2.459, 0.026  2.648, 0.028  2.507, 0.028
+fast_1p32V_m40C  netlist and SPEF  2.592, 0.027  2.451, 0.027  2.641, 0.022  2.500, 0.022
+fast_1p32V_m40C  sign-off          2.586, 0.020  2.446, 0.020  2.635, 0.022  2.495, 0.022
+===============  ================  ============  ============  ============  ============
+
+Against the runs on release 1.1, the OCV moves the checks a little more (up
+to 0.287 ns of setup at the slow corner), and the model's worst setup at the
+block's ports fell by 0.18 ns at the slow corner, at ``knot_valid`` in both
+releases. The latest APB output of the slow model now reads 9 ps late against
+the block (1.446 against 1.437 ns), 1 ps more than run o1's worst, and the
+output pins carry up to 4.2 fF of the block's wire (3.9 fF in release 1.1).
+The antenna ratio of ``clk`` rose from 76.61 to 86.85 with more of its net on
+Metal4, which lowers the chip's own allowance on that net from 123 to 113.
+The 675 open outputs of the spare gates are also the 675 nets without
+parasitics that the netlist read-back counts on top of release 1.1's 63, and
+none of them has a load. The hold at the fast corner reads 7 ps better with
+the delivered SDC than in the sign-off (0.027 against 0.020 ns), where
+release 1.1 read the same.
+
+The ECO revision's views differ from the base's where the round changed
+cells: the CDL on 47 lines (the 23 resized cells and the added antenna
+diode), the netlists, the SPEF, the models, the SDC with its period, budgets
+and arrivals, and the database path in the scan description. Its comparison
+table and clock-to-output figures equal the base's, and its abstract is the
+base's byte for byte, since the round touched no cell on a pin's net.
+
+Not checked: the CDL was not run through LVS and the abstract was not placed
+in a top other than the antenna read-back's. The spare gates' open outputs
+were checked only as open pins in both netlists, not by a chip's LVS tool.
