@@ -26,3 +26,4 @@ rel11,release 1.1: same run, ECO revision: SIGNOFF PASS (power goals met),2370.7
 sp1,placement with spare cells (kit's wire RC): spare check and tie names failed; equiv/rtl/structure/crossings passed after renaming; scan shift 9 chains clean,2370.72 x 1186.92,8.2815,,,,none,,,53.0,,layout-1.2.rst
 r12,make signoff SIGNOFF_FLAGS=--record of both revisions (release 1.2 flow: spares, fitted wire RC): SIGNOFF PASS; 70.73 mW (clock 15.94); renewed runs/signoff.csv,2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,0,layout-1.2.rst
 r12,same run, ECO revision (round 1: 23 resized and 1 diode): SIGNOFF PASS; 73.20 mW (clock 16.50),2370.72 x 1186.92,8.0,+0.102,0,+0.020,none (incremental),0,909432,54.5,,layout-1.2.rst
+r12h,make handoff-both on run r12 layouts after the CDL read-back fix (214888c): every view of both revisions written and read back; untreated models fail the comparison (18 of 27),2370.72 x 1186.92,8.2815,,,,,,,,,layout-1.2.rst

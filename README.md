@@ -76,7 +76,7 @@ Open, each with its reason:
 - The placement estimate was not improved by the fit: it still reads about 0.3 ns better than the sign-off over the worst endpoints (Steiner trees see no detours or via stacks).
 - The CDL view was read back pin by pin against the Verilog netlist but not itself run through LVS; the sign-off's LVS compared the GDS with the database that the CDL is written from. Its net names keep the database's escaped brackets, and how a chip's LVS tool reads them was not tried.
 - The abstract's partial metal and cut areas and cumulative ratios were accepted by OpenROAD's LEF reader, but no tool on this machine uses them; OpenROAD's `check_antennas` reads only the gate and diffusion areas. The integration notes give each input's ratio and what the chip must keep.
-- Each model's clock-to-output read back up to 8 ps late against the block, since `write_timing_model` also puts the block's output wire on the pin as capacitance, which a timer adds to the chip's load.
+- Each model's clock-to-output read back up to 9 ps late against the block, since `write_timing_model` also puts the block's output wire on the pin as capacitance, which a timer adds to the chip's load.
 - The abstract was read back but not placed or routed in a top.
 - Under `--release` the sign-off's DRC ran without the kit's extra rules (a release of over 10,000 cells). Run r12 ran them on the same layouts and passed. Density was not checked in any run, and the GDS has no metal fill: that is the chip's.
 - Three mutants survive (17, 96, 104). Each is proved redundant by `tests/formal/run.sh` (doc/design_review.rst).
