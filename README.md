@@ -24,7 +24,7 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
-**Release 1.2** is commit d9fb073. It lays out both revisions again with spare cells, with the flow's wire RC fitted to the sign-off's extraction (`runs/parasitics-1.2.rst`), and with hand-off views that carry antenna figures, OCV in the models and a CDL netlist. Every target of release 1.1 stands. Its figures come from run rel12, one clean `make signoff SIGNOFF_FLAGS=--release` of that commit from an empty build folder (`runs/release-1.2.rst`): SIGNOFF PASS for `demura` and for `demura_eco` under the release bars, power goals included, the project's own checks passing on both final layouts, and every hand-off view of both revisions written and read back by the same run. The 1.1 figures are from run rel11 of commit f1bbfad (`runs/release-1.1.rst`). Releases 1.0 (commit d15f723) and 1.1 stay buildable from their own commits. Commits after d9fb073 change documents, pictures and run records only.
+**Release 1.2** is commit 214888c. It lays out both revisions again with spare cells, with the flow's wire RC fitted to the sign-off's extraction (`runs/parasitics-1.2.rst`), and with hand-off views that carry antenna figures, OCV in the models and a CDL netlist. Every target of release 1.1 stands. Its figures come from run rel12, one clean `make signoff SIGNOFF_FLAGS=--release` of that commit from an empty build folder (`runs/release-1.2.rst`): SIGNOFF PASS for `demura` and for `demura_eco` under the release bars, power goals included, the project's own checks passing on both final layouts, and every hand-off view of both revisions written and read back by the same run. The 1.1 figures are from run rel11 of commit f1bbfad (`runs/release-1.1.rst`). Releases 1.0 (commit d15f723) and 1.1 stay buildable from their own commits. Commits after 214888c change documents, pictures and run records only.
 
 | target | specification | base 1.2 (120.75 MHz) | ECO 1.2 (125 MHz) | base 1.1 | ECO 1.1 |
 |---|---|---|---|---|---|
@@ -62,7 +62,7 @@ The added cell is an antenna diode that the round's detailed route needed. Fille
 
 ## What is closed and what is open
 
-The RTL and the outline are frozen. Release 1.2 (commit d9fb073) is **signed off**: run rel12 gave, from an empty build folder with one `make signoff SIGNOFF_FLAGS=--release`,
+The RTL and the outline are frozen. Release 1.2 (commit 214888c) is **signed off**: run rel12 gave, from an empty build folder with one `make signoff SIGNOFF_FLAGS=--release`,
 
     SIGNOFF PASS demura: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS demura_eco: 32 passed; not applicable: levels, faults
