@@ -328,7 +328,7 @@ checked against the reports, and the method was changed as the table says
      - none needed
 
 Spare cells, parasitics and hand-off views (release 1.2)
--------------------------------------------------------
+--------------------------------------------------------
 
 The plan of release 1.2 (spare cells, flow parasitics fitted to the
 sign-off's extraction, antenna figures in the abstract, OCV in the timing

@@ -3,11 +3,11 @@ Release 1.2: clean release run of both revisions, run rel12
 
 Run rel12 is one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of
 commit 214888c, in a fresh checkout whose ``build/`` was a link to an empty
-folder. It started at 05:06:55 UTC and ended at @END@ UTC, @MINUTES@ minutes
+folder. It started at 05:06:55 UTC and ended at 07:04:49 UTC, 118 minutes
 in all, with 8 threads for the physical stages and 7 jobs for each of the two
-sign-off runs side by side. The sign-off command was version 1.6d. For its
-first 25 minutes a hand-off run of run r12's layouts (r12h) shared the
-machine.
+sign-off runs side by side. The sign-off command was version 1.6d. The
+hand-off run r12h (05:07 to 05:25) and a CI run (05:28 to 05:46) shared the
+machine during detailed routing.
 
 A first release run of commit d9fb073 was stopped during detailed routing,
 once run r12's hand-off had shown that the CDL read-back failed on the spare
@@ -15,14 +15,33 @@ gates' open outputs ("Layout of release 1.2"). Commit 214888c changes only
 that read-back (``scripts/handoff_check_cdl.py``) and documents, so the
 layout inputs and ``runs/signoff.csv`` are those of d9fb073.
 
-@TIMES@
+=====================================  ==========  ===========================
+part of the run                        minutes     end (UTC)
+=====================================  ==========  ===========================
+synthesis                              2           05:08:43
+floorplan, grid, placement             5           05:13:50
+clock tree                             6           05:20:01
+global route with antenna repair       4           05:24:30
+detailed route                         29          05:53:18
+post-route repair, filler, final       8           06:01:30
+database, GDS
+ECO round 0 (extraction) and round 1   15          06:16:42
+sign-off of ``demura``, release        19          06:20:14
+sign-off of ``demura_eco``, release    23          06:39:23
+own checks on both layouts             10          06:49:47
+hand-off views of both revisions       15          07:04:49
+=====================================  ==========  ===========================
+
+The two sign-off runs overlapped (the base's from 06:01, the ECO's from
+06:16).
 
 Verdicts
 --------
 
 The sign-off command's last lines for the two configurations::
 
-@VERDICTS@
+    SIGNOFF PASS demura: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS demura_eco: 32 passed; not applicable: levels, faults
 
 ``goals`` passed on both (4 of 4 items): the power goals of release 1.1,
 which stand for 1.2 (``power_mw`` at most 73.0 and 75.6 mW,
@@ -34,7 +53,17 @@ change.
 The project's own checks, in the order ``make signoff`` runs them
 (``build/demura/signoff.txt``)::
 
-@OWN@
+    signoff passed
+    eco-signoff passed
+    scan passed          (every chain of both layouts shifts clean, spare flip-flops included)
+    eco-scan passed
+    fourstate passed
+    formal passed        (the three redundancy proofs; the control faults fail)
+    floorplan passed
+    eco-floorplan passed
+    endpoints passed     (base at 8.2815 ns: 11 endpoints under 0.28 ns, 0 failing;
+                          at 8.0 ns before the ECO: WNS -0.158 ns, 12 failing)
+    parasitics passed    (the ECO's extraction equals the sign-off's SPEF, both revisions)
 
 Figures
 -------
@@ -76,7 +105,13 @@ mutants caught, all and control             96.7%, 90.0%        96.7%, 90.0%
 (1) The ECO's global route is incremental: OpenROAD prints no congestion
 report for it.
 
-@SAME@
+Same layouts as run r12
+-----------------------
+
+The run reproduced run r12's layouts byte for byte: the synthesis netlist,
+the base's final DEF and the ECO round's DEF equal those of run r12, so the
+figures above equal r12's, and ``record`` compared them with the
+``runs/signoff.csv`` that r12 wrote.
 
 What the release bars did and did not check
 -------------------------------------------
@@ -110,4 +145,27 @@ block's OCV) and the ``func`` and ``shift`` SDC. Each corner's views were
 written in an OpenROAD session of its own with only that corner's Liberty.
 Every view was read back in a session of its own:
 
-@HANDOFF@
+==========================================  ======================  ======================
+read-back                                   ``demura``              ``demura_eco``
+==========================================  ======================  ======================
+models against the block, 10 ps             pass, 3 corners         pass, 3 corners
+untreated models (must fail)                fail, 18 of 27 figures  fail, 18 of 27 figures
+worst hold, model with ``func`` SDC         0.163, 0.083, 0.026 ns  0.163, 0.083, 0.026 ns
+(slow, typ, fast)
+worst hold, netlist, SPEF, ``func`` SDC     0.129, 0.070, 0.027 ns  0.129, 0.070, 0.027 ns
+abstract, GDS                               clean                   clean
+antenna read-back (``knot_data[0]``)        flagged without a       flagged without a
+                                            diode, clean with one   diode, clean with one
+CDL against the Verilog netlist             clean                   clean
+==========================================  ======================  ======================
+
+The netlist read back with its SPEF gives the sign-off's hold at the slow
+and typical corners. At the fast corner it gives 0.027 ns against the
+sign-off's 0.020 ns, whose worst hold is a removal check from the APB reset
+synchronizer to a configuration register; why the read-back does not report
+that check was not traced. The integration notes take their figures from
+run r12's views, and the abstracts, CDLs, netlists and the slow and fast
+models of this run equal r12's byte for byte.
+
+Not done by this run: the CDL was read back pin by pin but not run through
+LVS, and the abstract was read back but not placed or routed in a top.

@@ -24,6 +24,8 @@ r11,same run, ECO revision (round 1: 19 resized): SIGNOFF PASS; 72.68 mW (clock 
 rel11,release 1.1: clean make signoff --release of f1bbfad: SIGNOFF PASS (power goals met),2370.72 x 1186.92,8.2815,+0.052,0,+0.022,none,0,897792,54.1,15,release-1.1.rst
 rel11,release 1.1: same run, ECO revision: SIGNOFF PASS (power goals met),2370.72 x 1186.92,8.0,+0.096,0,+0.022,none (incremental),0,897854,54.1,,release-1.1.rst
 sp1,placement with spare cells (kit's wire RC): spare check and tie names failed; equiv/rtl/structure/crossings passed after renaming; scan shift 9 chains clean,2370.72 x 1186.92,8.2815,,,,none,,,53.0,,layout-1.2.rst
-r12,make signoff SIGNOFF_FLAGS=--record of both revisions (release 1.2 flow: spares, fitted wire RC): SIGNOFF PASS; 70.73 mW (clock 15.94); renewed runs/signoff.csv,2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,0,layout-1.2.rst
+r12,make signoff SIGNOFF_FLAGS=--record of both revisions (release 1.2 flow: spares, fitted wire RC): SIGNOFF PASS; 70.73 mW (clock 15.94); renewed runs/signoff.csv,2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,11,layout-1.2.rst
 r12,same run, ECO revision (round 1: 23 resized and 1 diode): SIGNOFF PASS; 73.20 mW (clock 16.50),2370.72 x 1186.92,8.0,+0.102,0,+0.020,none (incremental),0,909432,54.5,,layout-1.2.rst
 r12h,make handoff-both on run r12 layouts after the CDL read-back fix (214888c): every view of both revisions written and read back; untreated models fail the comparison (18 of 27),2370.72 x 1186.92,8.2815,,,,,,,,,layout-1.2.rst
+rel12,release 1.2: clean make signoff --release of 214888c: SIGNOFF PASS (power goals met; layouts and views byte for byte r12's),2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,11,release-1.2.rst
+rel12,release 1.2: same run, ECO revision: SIGNOFF PASS (power goals met),2370.72 x 1186.92,8.0,+0.102,0,+0.020,none (incremental),0,909432,54.5,,release-1.2.rst
