@@ -161,3 +161,88 @@ the read-back had met. It now accepts such a net only on a pin that the
 Verilog netlist also leaves open, and fails when two pins share one (seen
 on a copy of the CDL with two spare outputs on ``_unconnected_0``). With that
 fix ``make handoff-both`` was run again on run r12's layouts (run r12h).
+
+Clock slew at the registers
+---------------------------
+
+The sign-off's worst clock-pin slew at the typical corner rose from 111.7 ps
+(run rel11) to 134.0 ps (runs r12 and rel12, one layout), against its limit
+of 150 ps. The ``clocks`` check of each run's ``report.json`` names the pin::
+
+    rel11: 111.67 ps (at most 150), u_interp.u_window.ahead[104]$_DFFE_PN0P_/CLK; 0 of 5323 pins over
+    rel12: 134.02 ps (at most 150), u_interp.u_harray.gen_pixel[0].gen_plane[2].offset_p4[9]$_DFF_PN0_/CLK; 0 of 5398 pins over
+
+The worst pin moved to another branch. In release 1.2 it is one of the seven
+registers on ``clknet_4_5__leaf_u_interp.u_harray.clk_p4``, a leaf net of the
+horizontal array's ``clk_p4`` subtree, driven by
+``clkbuf_4_5__f_u_interp.u_harray.clk_p4``. Its seven clock pins are the only
+register pins of run rel12 over 110 ps (113 to 134 ps). The net, the place of
+its driver and its seven loads are the same in both layouts. The ``clk_p4``
+subtree has no leaf buffers in either release (``Leaf buffers 0`` in the tree
+stage's log), so this buffer drives the registers directly, spread over 732 um
+in x. What changed is the driver, a ``sg13g2_buf_16`` in release 1.1 and a
+``sg13g2_buf_8`` in release 1.2.
+
+The tree stage upsizes each clock buffer whose slowest sink reads more than
+0.2 ns of slew at the slow corner on the placement estimate (``flow/cts.tcl``,
+"Clock buffers over their slew"). This was the one buffer that run rel11
+upsized, and run rel12 upsized none. From ``logs/5_cts.log``::
+
+    rel11: clock buffers upsized for slew: sg13g2_buf_8>sg13g2_buf_16 1
+    rel12: clock buffers upsized for slew:
+
+The placement estimate of a clock net uses the clock wire RC, which release
+1.2 fitted to the sign-off's extraction at 1.097 ohm/um against the kit's
+2.486 ohm/um, with the same 0.145 fF/um ("Flow parasitics fitted to the
+sign-off's extraction"). On run rel12's tree-stage database the net read
+0.235 ns with the kit's RC and 0.187 ns with the fitted one, so the buffer
+kept its 8x. Routed to about the length it had in release 1.1, the net then
+reached 134 ps at the typical corner on the sign-off's extraction.
+
+=========================================  ======================  ======================
+figure of the leaf net                     rel11                   rel12 (r12)
+=========================================  ======================  ======================
+driver                                     ``sg13g2_buf_16``       ``sg13g2_buf_8``
+loads                                      7 clock pins            7 clock pins
+routed length (Metal2 to Metal5)           935 um (627 on Metal5)  939 um (543 on Metal5)
+wire, total capacitance (typical)          138.8 fF, 159.6 fF      165.3 fF, 185.5 fF
+slew at the driver's output (typical)      50.2 ps                 107.3 ps
+slew at ``offset_p4[9]`` (typical)         81.1 ps                 134.0 ps
+worst sink, slow placement estimate,                               0.235 ns (kit),
+8x driver (tree stage)                                             0.187 ns (fitted)
+=========================================  ======================  ======================
+
+About 37 ps of the 53 ps rise at ``offset_p4[9]`` comes from the driver. With
+the driver changed to the 16x in memory on run rel12's extraction the pin
+reads 96.7 ps, and the remaining 16 ps follow the 26.5 fF more wire that the
+sign-off extracted on a route of the same length with more Metal3. Why the
+router took that route was not examined. Release 1.1's worst pin,
+``ahead[104]``, fell from 111.7 to 101.0 ps, with the same 8x driver and
+14 fF less wire.
+
+The spare cells play no part. Their 75 flip-flops join the ungated
+``clk_regs`` tree (1,773 to 1,848 sinks, 260 to 279 leaf buffers) and the
+worst of their clock pins reads 84.9 ps. The ``clk_p4`` subtree kept its 110
+sinks, and its gate ``u_gate_p4`` stands where it stood in release 1.1
+(``reports/cts_gates.txt``).
+
+The upsizing rule was set at 0.2 ns at the slow corner as about 0.13 ns at the
+typical one. This net passed it at 0.187 ns and ended 16 ps under the
+sign-off's limit, so a leaf net a little longer or more loaded can pass the
+rule and still fail at sign-off. No change was made for release 1.2.
+
+What was read and run. Every figure comes from the files of runs rel11 and
+rel12 (release 1.2's run r12 gave the same layout), and no flow stage or
+sign-off ran. The slews of all register clock pins come from the sign-off's
+``timing/func/typ_1p20V_25C/sta.tsv``. The net, its driver, loads and
+capacitances were read in an OpenROAD session (one thread) from each run's
+``final.odb`` with the sign-off's ``parasitics/typ_1p20V_25C.spef`` and its
+``timing/func/typ_1p20V_25C/effective.sdc``, which reproduced 134.0 and
+111.7 ps. The routed lengths were summed from ``final.def``. The driver swap
+was a ``replace_cell`` in that session, with nothing written. The slow
+estimates were read from run rel12's ``5_cts.odb`` with
+``estimate_parasitics -placement``, the platform's ``setRC.tcl`` and then
+``flow/rc_fitted.tcl``, and capacitance times 1.12 as in the tree stage.
+That session had a plain clock on the ``clk`` port instead of the stage's SDC,
+and ``5_cts.odb`` holds the placement after the stage's repairs, whereas the
+upsizing ran before them. Run rel11's own tree-stage database was not read.
