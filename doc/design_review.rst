@@ -413,6 +413,75 @@ table says (rows R18 to R24).
        (``scripts/handoff_check_antenna.tcl``) and the table of the
        integration notes
 
+Metal-only change on the spare cells (release 1.3)
+--------------------------------------------------
+
+The plan of release 1.3 (a change of function wired on the spare cells of
+both released revisions, proved against the changed RTL and signed off as two
+new mask revisions) was reviewed for ways in which the fix could pass its
+checks and still be wrong. Each case has a run or test that covers it (rows
+R25 to R29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R25
+     - serious
+     - A fix started from a rebuild that differs from the released masks
+       passes ``[frozen]`` and the layer comparison against itself, and the
+       new masks no longer fit the old ones.
+     - The fix stage starts only from databases and GDS whose SHA-256 equal
+       those of the clean release build (GDS without their dates).
+     - ``eco/fix/released.sha256``, checked by the fix stage, and the
+       changed-byte cases of ``tests/fix/bad_inputs.sh``
+   * - R26
+     - serious
+     - The router moves untouched nets and clock trunks, and diodes from an
+       antenna repair change the base layers.
+     - Every other net is held as a special net while the touched nets are
+       routed, and only jumpers may repair an antenna. The stage stops
+       unless the rerouted nets are exactly the touched ones, every clock
+       net's wiring is unchanged and no cell was added or moved.
+     - the fix stage's comparison (``reports/fix_check.txt``), the
+       unrouted-net, unrouted-clock and moved-filler cases of
+       ``tests/fix/bad_inputs.sh``, ``[frozen]`` with ``base_layers`` and
+       the layer comparison of the GDS
+   * - R27
+     - serious
+     - An untied spare input floats in silicon, while ``equiv`` reads an
+       undriven net as 0 and passes.
+     - The fix stage checks the touched tie net pin by pin and fails on any
+       open input pin of the design.
+     - the fix stage's comparison and the removed-tie and moved-tie cases of
+       ``tests/fix/bad_inputs.sh``
+   * - R28
+     - serious
+     - The new term is never tested. Random mutants may not draw it, and a
+       line with all four rows missing gives the same output under both
+       rules.
+     - Two faults of each fixed configuration drop and invert the term and
+       must fail the testbench, and the testbench and the model's tests use
+       lines with one to three missing rows.
+     - the ``faults`` check of ``signoff/demura_fix.toml`` and
+       ``signoff/demura_eco_fix.toml``, ``late_row`` of the fixed
+       testbench, ``tests/test_model.py``
+   * - R29
+     - moderate
+     - A changed input of a released stage rebuilds the released design, and
+       a spare check edited in the flow would let the released stages pass a
+       changed spare.
+     - The changed RTL and testbench are patches in ``eco/fix/`` applied to
+       copies under ``build/``, and the fix stage filters the released spare
+       check's output instead of editing ``flow/spares.tcl``.
+     - the clean release build, whose released layouts equal the SHA-256 of
+       release 1.2, and the other-spare case of ``tests/fix/bad_inputs.sh``
+
 Surviving mutants
 -----------------
 

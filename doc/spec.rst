@@ -291,9 +291,18 @@ state of the banks. At that point the block decides, once for the whole line,
 which of the four rows are valid. A row is valid if its bank holds that row
 and its last word was accepted at or before the edge at which ``pix_in_hsync``
 is first sampled high. When VSYNC and HSYNC rise in the same cycle, the
-prefetch already sees every bank empty. A row that is not valid contributes
-zero knots for the whole line, at the start of a frame and in mid-frame alike.
-No bank whose row is not valid is read.
+prefetch already sees every bank empty. No bank whose row is not valid is
+read.
+
+In the revisions fixed in release 1.3 (see `Metal-only changes`_), a line
+with a row that is not valid passes all its pixels unchanged, as in bypass,
+at the start of a frame and in mid-frame alike. The syncs, the latency and
+every line whose four rows are valid behave as before. In the revisions of
+release 1.2, such a line is still interpolated, with zero knots in place of
+each missing row. Its correction then follows neither the table nor the
+panel, which is why the rule changed. Note that a line with all four rows
+missing leaves the pixels unchanged under both rules, since every knot is
+zero.
 
 If any of the four rows of a line is not valid and the line has DE, the
 sticky status bit ``refill_late`` is set at the line's first DE. It is set
@@ -571,6 +580,73 @@ One round closed 8.0 ns. In release 1.1 it resized 19 cells on the vertical
 stage's weight and row-select fan-out trees, 0.03% of the instances (36
 cells, 0.05%, in release 1.0), as the run record "Timing ECO to 125 MHz"
 describes.
+
+Metal-only changes
+------------------
+
+A change of function after the masks are made is wired on the spare cells,
+with every base layer (wells, diffusion, poly, contacts and the cells
+themselves) kept as released. Release 1.3 makes the first such change on
+both released revisions. The valid flag of the correction at P0 gains the
+term ``!line_missing``, so a line with a row that is not valid leaves the
+pixels unchanged (see `Late and missing rows`_). In the RTL this is one
+term in ``dm_timing``. In the layout it is one spare mux.
+
+The RTL and the flow stay as released, so ``make`` still rebuilds the
+released databases. The changed RTL and the changed testbench are patches in
+``eco/fix/``, which ``make`` applies to copies under ``build/fix_src/``. The
+change itself is written in ``eco/fix/change.json``, the valid flag's net,
+the select net, the spare, the new net, the loads that move and the pins
+that stay on the spare's tie. ``make fix`` then builds both fixed revisions,
+``build/demura_fix`` from the base and ``build/demura_eco_fix`` from the
+125 MHz revision, in these steps:
+
+1. The start is checked against the released masks. The final database of
+   each released revision and its GDS must match the SHA-256 in
+   ``eco/fix/released.sha256``, taken from a clean build of release 1.2. A
+   GDS is hashed without its dates, which every write changes.
+2. The spare's inputs are taken off their tie, the loads move to its
+   output, and the wires of every net whose connections changed are
+   removed. No cell is added, removed, resized or moved.
+3. Those nets are routed in a scratch design read from DEF, in which every
+   other net, clock nets included, is a special net with its wires as
+   special wires. The router then cannot move or rip up any of them. The
+   special wires get a shape type other than ``NONE``, because the router
+   extends a plain special rectangle by half its width at each end and then
+   sees spacing errors that are not there. Routing uses Metal2 to Metal5,
+   with Metal1 for pin access. An antenna violation may only be repaired by
+   a jumper, since a diode would be a new cell, and any violation left stops
+   the stage.
+4. The new wires are copied into the edited database. The stage then
+   compares it with the released one and stops unless the cells, their
+   places and the fill are the same, the rerouted nets are exactly the
+   touched ones, no clock net's wiring changed, the touched tie net holds
+   exactly its expected pins, no input pin is open, and the released spare
+   check finds nothing beyond the expected changes of the used spare.
+5. The result is extracted as sign-off extracts it, written to GDS, and the
+   GDS is compared layer by layer with the released one. Only Metal1 to
+   Metal5 and Via1 to Via4 may differ. The paths through the touched nets
+   are timed before and after at both periods and both corners.
+
+``tests/fix/bad_inputs.sh`` feeds each of these checks a damaged input
+(a changed byte, a removed or moved tie, another spare rewired, a net or a
+clock net unrouted, a moved filler cell, a shape on Activ) and fails unless
+each check fails with its own message.
+
+A spare is chosen near the driver of the changed net, among the gates that
+give the new function in the fewest cells. A mux with its ``A1`` left on the
+tie gives ``A0 & !S`` in one cell. A gate keeps its tie on every input that
+the change does not use. Each fixed revision has its own sign-off
+configuration with the released revision's period and power goals, a
+``[frozen]`` table that keeps the base layers, the clock tree, ports, pins,
+pin order and outline of the released database, and two faults that drop and
+invert the new term, each of which must fail the testbench.
+
+A fresh synthesis of the changed RTL maps about 3,700 cells of the
+arithmetic differently from the released synthesis, although the registers
+are the same. ``equiv`` therefore compares the fixed layout with the released
+synthesis plus the one mux (``eco/fix/patch_synth.py``), and ``rtl``
+compares it with the changed RTL.
 
 Redundant logic
 ---------------

@@ -5,13 +5,19 @@ name = "demura_fix"
 # Ten SRAM macros and over 50,000 cells make every tool slower than the stock time-outs allow
 patience = 3
 
-# The released base and its metal-only fix
+# The released base, its metal-only fix, and the patched sources
 [vars]
 base = "build/demura"
 fix = "build/demura_fix"
+src = "build/fix_src"
 
+# A fresh synthesis of the changed RTL maps about 3,700 cells of the arrays
+# differently (eco/fix/compare_synth.py), which equiv could leave undecided for
+# reasons that have nothing to do with the fix. equiv therefore compares with
+# the released synthesis plus the fix's mux (eco/fix/patch_synth.py), and rtl
+# compares the layout with the changed RTL itself.
 [files]
-synth = "$fix/1_synth.v"
+synth = "$src/1_synth_fixed.v"
 odb = "$fix/final.odb"
 gds = "$fix/final.gds"
 
