@@ -107,8 +107,10 @@ def apply(v, off, active=True, de=True):
 
 # One line of a frame
 
-def correct_line(table, y, row_valid, cfg, pixels):
-    if not cfg.active:
+def correct_line(table, y, row_valid, cfg, pixels, pass_missing_rows=False):
+    # Release 1.3 passes a line with a row that is not valid unchanged. The
+    # default keeps the rule of release 1.2, which reads that row as zero knots.
+    if not cfg.active or (pass_missing_rows and not all(row_valid)):
         return [tuple(pixel) for pixel in pixels]
 
     planes = len(cfg.levels)

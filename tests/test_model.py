@@ -345,6 +345,56 @@ class LineTest(unittest.TestCase):
             self.assertEqual(result[x], expected)
 
 
+class MissingRowTest(unittest.TestCase):
+
+    def setUp(self):
+        generator = random.Random(13)
+        self.table = [[[generator.randint(-128, 127) for p in range(5)] for c in range(model.KNOT_COLS)]
+                      for r in range(model.KNOT_ROWS)]
+        self.pixels = [tuple(generator.randint(0, 1023) for s in range(3)) for x in range(96)]
+        self.cfg = model.Config(LEVELS, GAPS)
+
+    def line(self, y, valid, pass_missing_rows):
+        return model.correct_line(self.table, y, valid, self.cfg, self.pixels, pass_missing_rows=pass_missing_rows)
+
+    def masks(self, missing):
+        return [[bool(mask >> t & 1) for t in range(4)] for mask in range(16)
+                if bin(mask).count("1") == 4 - missing]
+
+    # At phase 0 three of the four rows weigh zero, so the lines are taken at other phases.
+    def check_missing(self, missing):
+        for valid in self.masks(missing):
+            for y in (3, 12, 101, 1437):
+                self.assertEqual(self.line(y, valid, True), self.pixels, f"y {y} valid {valid}")
+                self.assertNotEqual(self.line(y, valid, False), self.pixels, f"y {y} valid {valid}")
+
+    def test_one_missing_row(self):
+        self.check_missing(1)
+
+    def test_two_missing_rows(self):
+        self.check_missing(2)
+
+    def test_three_missing_rows(self):
+        self.check_missing(3)
+
+    def test_four_missing_rows_same_under_both_rules(self):
+        for y in (0, 5, 8, 100, 1439):
+            old = self.line(y, [False] * 4, False)
+            self.assertEqual(old, self.line(y, [False] * 4, True))
+            self.assertEqual(old, self.pixels)
+
+    def test_valid_line_same_under_both_rules(self):
+        for y in (0, 5, 8, 100, 1439):
+            corrected = self.line(y, [True] * 4, False)
+            self.assertNotEqual(corrected, self.pixels)
+            self.assertEqual(corrected, self.line(y, [True] * 4, True))
+
+    def test_default_is_release_1_2_rule(self):
+        valid = [True, False, True, True]
+        self.assertEqual(model.correct_line(self.table, 12, valid, self.cfg, self.pixels),
+                         self.line(12, valid, False))
+
+
 class CrossCheckCaseTest(unittest.TestCase):
 
     def test_committed_file_is_current(self):
