@@ -213,16 +213,18 @@
    endtask
  
    // a reset of clk alone at each point of a commit, then the next frame
-@@ -2215,7 +2324,7 @@
+@@ -2215,8 +2324,9 @@
      int s;
      bit err;
      real delay_ns;
 -    bench_start(60000);
 +    bench_start(80000);
      blank_data_random = 1'b1;
++    expect_rows_valid = 1'b1;
      // the stream drops valid in one cycle of ten
      knot_rate(1, 1, 10);
-@@ -2231,7 +2340,7 @@
+     cfg = random_config();
+@@ -2231,7 +2341,7 @@
      knot_queue.delete();
      wait_video_idle();
      wait_clk(RELOAD_BOUND);
@@ -231,7 +233,7 @@
      wait_video_idle();
      s = restart_slot[vs_index];
      if (slot_ncand[s] != 1 || slot_cand[s][0] != cfg || slot_outcome(s) != 0) begin
-@@ -2250,7 +2359,7 @@
+@@ -2250,7 +2360,7 @@
        end
      join
      wait_clk(RELOAD_BOUND);
@@ -240,7 +242,7 @@
      wait_video_idle();
      s = restart_slot[vs_index];
      if (slot_ncand[s] != 1 || slot_cand[s][0] != cfg) begin
-@@ -2314,7 +2423,7 @@
+@@ -2314,7 +2424,7 @@
        wait_commit_idle("after a reset in a commit");
        commit_open = 1'b0;
        wait_clk(RELOAD_BOUND + 4);
@@ -249,7 +251,7 @@
        wait_video_idle();
        s = restart_slot[vs_index];
        if (slot_ncand[s] != 1 || slot_cand[s][0] != cfg || slot_outcome(s) != 0) begin
-@@ -2547,7 +2656,7 @@
+@@ -2547,7 +2657,7 @@
        apb_check(ADDR_CTRL);
        apb_check(ADDR_LEVEL);
        apb_check(ADDR_GAP + 12'd12);
@@ -258,7 +260,7 @@
        wait_video_idle();
        s = restart_slot[vs_index];
        outcome = slot_outcome(s);
-@@ -2601,7 +2710,7 @@
+@@ -2601,7 +2711,7 @@
      cfg1 = random_config();
      cfg2 = random_config();
      commit_config(cfg0);
