@@ -183,7 +183,7 @@ formal:
 # failed, its result is a line of signoff.txt, and any failure fails the target.
 SIGNOFF_JOBS := 4
 OWN_STEPS := scan eco-scan fix-scan eco-fix-scan fourstate fix-fourstate formal floorplan eco-floorplan fix-floorplan \
-  eco-fix-floorplan endpoints parasitics fix-bad-inputs
+  eco-fix-floorplan endpoints parasitics fix-bad-inputs released-inputs
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
@@ -251,6 +251,10 @@ signoff-fix-floorplan:
 
 signoff-eco-fix-floorplan:
 	python3 scripts/check_floorplan.py --odb $(ECO_FIX_BUILD)/final.odb
+
+# Every input of a released stage as in release 1.2
+signoff-released-inputs:
+	scripts/released_inputs.sh 214888c
 
 # Each check of the fix stage, run on a damaged copy, must fail
 signoff-fix-bad-inputs:

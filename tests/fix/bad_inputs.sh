@@ -71,14 +71,8 @@ expect_failure filler_moved "cells differ from the release" check filler_moved &
 wait
 
 # The layer comparison: a change on Activ, and no change at all
-klayout -b -r /dev/stdin -rd input="$fixed/final.gds" -rd output="$out/activ.gds" > "$out/activ_gds.log" 2>&1 <<'PY'
-import pya
-layout = pya.Layout()
-layout.read(input)
-top = layout.top_cells()[0]
-top.shapes(layout.layer(1, 0)).insert(pya.Box(0, 0, 1000, 1000))
-layout.write(output)
-PY
+klayout -b -r tests/fix/damage_gds.py -rd input="$fixed/final.gds" -rd output="$out/activ.gds" > "$out/activ_gds.log" 2>&1 \
+  || { tail -5 "$out/activ_gds.log"; exit 1; }
 expect_failure gds_activ "NOT ALLOWED 1/0" klayout -b -r eco/fix/gds_layers.py -rd released="$released/final.gds" \
   -rd fixed="$out/activ.gds" -rd report="$out/gds_activ.txt"
 expect_failure gds_same "no layer differs" klayout -b -r eco/fix/gds_layers.py -rd released="$released/final.gds" \
