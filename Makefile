@@ -181,8 +181,8 @@ formal:
 # metal-only fixes, the sign-off command on the other three side by side, the project's own checks on every
 # final layout, and the hand-off views once everything has passed. Each step runs even when an earlier one
 # failed, its result is a line of signoff.txt, and any failure fails the target.
-SIGNOFF_JOBS := 4
-OWN_STEPS := scan eco-scan fix-scan eco-fix-scan fourstate fix-fourstate formal floorplan eco-floorplan fix-floorplan \
+SIGNOFF_JOBS := 5
+OWN_STEPS := scan eco-scan fix-scan eco-fix-scan fourstate fix-fourstate formal fix-formal floorplan eco-floorplan fix-floorplan \
   eco-fix-floorplan endpoints parasitics fix-bad-inputs released-inputs
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
@@ -239,6 +239,10 @@ signoff-fix-fourstate: fix-src
 	FOURSTATE_RTL="$(FIX_RTL)" FOURSTATE_BUILD=$(CURDIR)/build/tb/fourstate_fix tests/fourstate/run.sh
 
 signoff-formal: formal
+
+# The same proofs on the fixed RTL, whose survivors are the released ones
+signoff-fix-formal: fix-src
+	FORMAL_DESIGN=eco/fix/design_fix.json FORMAL_BUILD=$(CURDIR)/build/formal_fix tests/formal/run.sh
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --odb $(BUILD)/final.odb

@@ -52,6 +52,40 @@ the other without changing its floorplan or software. The ECO revision also
 works at 8.2815 ns, but its views are characterized with 8.0 ns budgets at
 the ports.
 
+Fixed revisions of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a fixed version of each revision, made on the metal and via
+layers alone from the released masks. A line with a knot row that is not
+valid at its prefetch now passes all its pixels unchanged, as in bypass,
+where release 1.2 interpolated it with zero knots in place of the missing
+rows. ``refill_late`` is set exactly as before, and every other line, the
+syncs and the latency of 10 clocks are unchanged, so software and the
+video path need no change. Such lines occur only when the loader falls
+behind the rates given under "Knot table from the flash loader".
+
+The fixed revisions keep the released outline, pins, supply grid, clock tree,
+scan chains and every base layer, so a chip built with the released views
+can take the fixed masks without a new floorplan. The views that moved are
+these (run r13 and its hand-off, base and 125 MHz revision alike):
+
+=======================  ======================================================
+view                     change against release 1.2
+=======================  ======================================================
+``demura.gds``           Metal1 to Metal5 and Via1 to Via4 only, around one
+                         spare module (``spare_r3c01``)
+``demura.lef``           unchanged, byte for byte
+``demura.v``,            the spare mux ``spare_r3c01_mux`` joins the valid flag,
+``demura_pwr.v``,        ``line_missing`` and the new net ``eco_stage_valid0``,
+``demura.cdl``           which drives the first clock gate of the horizontal
+                         array and the first flop of the valid delay line
+``demura_CORNER.lib``    checks of 17 input pins move by at most 0.27 ps (slow),
+                         0.15 ps (typical) and 0.09 ps (fast)
+``demura_CORNER.spef``   the four rerouted nets and their coupling
+``demura_*.sdc``,        unchanged but for the database's name in the scan view
+``demura_scan.json``
+=======================  ======================================================
+
 Resets
 ------
 
@@ -156,7 +190,9 @@ Hand-off views
 
 ``make handoff`` writes the views of the base revision into
 ``build/demura/handoff``, and ``make handoff-both`` also writes those of the
-ECO revision into ``build/demura_eco/handoff``. Another routed database can be
+ECO revision into ``build/demura_eco/handoff``. ``make handoff-all`` adds the
+two fixed revisions of release 1.3 in ``build/demura_fix/handoff`` and
+``build/demura_eco_fix/handoff``. Another routed database can be
 given with ``HANDOFF_ODB``, ``HANDOFF_GDS``, ``HANDOFF_PERIOD`` and
 ``HANDOFF_DIR``. The two revisions use the same file names, so the chip can
 exchange one set for the other. None of the views is kept in the repository.

@@ -29,3 +29,7 @@ r12,same run, ECO revision (round 1: 23 resized and 1 diode): SIGNOFF PASS; 73.2
 r12h,make handoff-both on run r12 layouts after the CDL read-back fix (214888c): every view of both revisions written and read back; untreated models fail the comparison (18 of 27),2370.72 x 1186.92,8.2815,,,,,,,,,layout-1.2.rst
 rel12,release 1.2: clean make signoff --release of 214888c: SIGNOFF PASS (power goals met; layouts and views byte for byte r12's),2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,11,release-1.2.rst
 rel12,release 1.2: same run, ECO revision: SIGNOFF PASS (power goals met),2370.72 x 1186.92,8.0,+0.102,0,+0.020,none (incremental),0,909432,54.5,,release-1.2.rst
+fx1,make build/demura_fix/final.odb build/demura_eco_fix/final.odb on the release 1.2 build (rel12): fix stage passed; 4 nets rerouted; GDS differs on Metal1-5 and Via1-4 only,2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none (4 nets),0,909328,54.5,,fix-1.3.rst
+r13,signoff run signoff/demura_fix.toml --record on fx1's base fix: SIGNOFF PASS (32 passed; faults 2 of 2); 70.73 mW (clock 15.94),2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none (4 nets),0,909328,54.5,,fix-1.3.rst
+r13,"same, demura_eco_fix on fx1's 125 MHz fix: SIGNOFF PASS (32 passed; faults 2 of 2); 73.20 mW (clock 16.50)",2370.72 x 1186.92,8.0,+0.103,0,+0.020,none (4 nets),0,909432,54.5,,fix-1.3.rst
+h13,"make handoff-fix and handoff-eco-fix on fx1's layouts: every view written and read back; LEF unchanged, models within 0.27 ps",2370.72 x 1186.92,8.2815,,,,,,,,,fix-1.3.rst

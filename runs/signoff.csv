@@ -31,3 +31,35 @@ demura_eco,setup_slack_ns,0.101903
 demura_eco,synth_cells,56927
 demura_eco,timed_endpoints,33022
 demura_eco,wire_length_um,3.93753e+06
+demura_eco_fix,bench_pixels_per_clock,2
+demura_eco_fix,bench_workload_end_ns,208503
+demura_eco_fix,bench_workload_start_ns,23408
+demura_eco_fix,cell_area_um2,909432
+demura_eco_fix,core_area_um2,2.81385e+06
+demura_eco_fix,die_area_um2,2.89201e+06
+demura_eco_fix,excepted_endpoints,11182
+demura_eco_fix,exceptions,10
+demura_eco_fix,hold_slack_ns,0.020471
+demura_eco_fix,max_delays_ns,68
+demura_eco_fix,period_ns,8
+demura_eco_fix,power_mw,73.2009
+demura_eco_fix,setup_slack_ns,0.102673
+demura_eco_fix,synth_cells,56928
+demura_eco_fix,timed_endpoints,33022
+demura_eco_fix,wire_length_um,3.93785e+06
+demura_fix,bench_pixels_per_clock,2
+demura_fix,bench_workload_end_ns,215843
+demura_fix,bench_workload_start_ns,24216.6
+demura_fix,cell_area_um2,909328
+demura_fix,core_area_um2,2.81385e+06
+demura_fix,die_area_um2,2.89201e+06
+demura_fix,excepted_endpoints,11182
+demura_fix,exceptions,10
+demura_fix,hold_slack_ns,0.020471
+demura_fix,max_delays_ns,68.2815
+demura_fix,period_ns,8.2815
+demura_fix,power_mw,70.7345
+demura_fix,setup_slack_ns,0.123795
+demura_fix,synth_cells,56928
+demura_fix,timed_endpoints,33022
+demura_fix,wire_length_um,3.93773e+06

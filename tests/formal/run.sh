@@ -18,7 +18,8 @@ if [ ${#proofs[@]} -eq 0 ]; then
   proofs=(loader_mark_0 loader_mark_1 loader_mark_2 loader_mark_3 loader_mark_4 bank_miter bank_read vstage_pair window_fill window_pair)
 fi
 
-mapfile -t rtl < <(jq -r '.files[]' "$root/design.json" | sed "s#^#$root/#")
+# FORMAL_DESIGN may name another design description, such as that of the fixed RTL
+mapfile -t rtl < <(jq -r '.files[]' "$root/${FORMAL_DESIGN:-design.json}" | sed "s#^#$root/#")
 
 # register file outputs towards clk, free in the proofs on the whole block
 regfile_cuts="w:dut.commit_req w:dut.cmt_enable w:dut.cmt_bypass w:dut.cmt_levels w:dut.cmt_gaps w:dut.clear_req w:dut.clear_bits"

@@ -1,6 +1,6 @@
 # Benson-DMI demura interpolator
 
-The demura interpolator corrects the mura of a QHD LCD panel inside the monitor's timing controller. It takes two 30-bit RGB pixels a clock with DE, HSYNC and VSYNC, interpolates a correction from a 321 x 181 knot grid of signed 8-bit offsets (five gray planes, bicubic Catmull-Rom in space and linear between planes), adds and clips it, and returns the pair exactly 10 clocks later. The knot table streams in every frame and is held in five row banks of SRAM (ten IHP SG13G2 macros). The block is one flat level, `demura`, in IHP SG13G2. It is delivered in two revisions in the same outline: the base at 120.75 MHz, and a revision at 125 MHz made from the base's routed database by a cell-only timing ECO.
+The demura interpolator corrects the mura of a QHD LCD panel inside the monitor's timing controller. It takes two 30-bit RGB pixels a clock with DE, HSYNC and VSYNC, interpolates a correction from a 321 x 181 knot grid of signed 8-bit offsets (five gray planes, bicubic Catmull-Rom in space and linear between planes), adds and clips it, and returns the pair exactly 10 clocks later. The knot table streams in every frame and is held in five row banks of SRAM (ten IHP SG13G2 macros). The block is one flat level, `demura`, in IHP SG13G2. It is delivered in two revisions in the same outline: the base at 120.75 MHz, and a revision at 125 MHz made from the base's routed database by a cell-only timing ECO. Release 1.3 fixes both on the metal and via layers alone, so that a line whose knot rows are not all valid passes unchanged, which gives four mask revisions: each revision as released in 1.2 and as fixed in 1.3.
 
 ![Routed layout of the base revision](doc/images/layout_1.2.png)
 
@@ -8,7 +8,7 @@ The demura interpolator corrects the mura of a QHD LCD panel inside the monitor'
 
 ## Deliverables
 
-Each revision is delivered as its GDS and the views that `make handoff-both` writes from its final database, each read back in a session of its own (the integration notes, `doc/integration.rst`):
+Each revision is delivered as its GDS and the views that `make handoff-all` writes from its final database, each read back in a session of its own (the integration notes, `doc/integration.rst`, which also list the views that the fix of release 1.3 moved):
 
 | view | contents |
 |---|---|
@@ -24,30 +24,30 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
-**Release 1.2** is commit 214888c. It lays out both revisions again with spare cells, with the flow's wire RC fitted to the sign-off's extraction (`runs/parasitics-1.2.rst`), and with hand-off views that carry antenna figures, OCV in the models and a CDL netlist. Every target of release 1.1 stands. Its figures come from run rel12, one clean `make signoff SIGNOFF_FLAGS=--release` of that commit from an empty build folder (`runs/release-1.2.rst`): SIGNOFF PASS for `demura` and for `demura_eco` under the release bars, power goals included, the project's own checks passing on both final layouts, and every hand-off view of both revisions written and read back by the same run. The 1.1 figures are from run rel11 of commit f1bbfad (`runs/release-1.1.rst`). Releases 1.0 (commit d15f723) and 1.1 stay buildable from their own commits. Commits after 214888c change documents, pictures and run records only.
+**Release 1.3** adds the two fixed revisions. In each, the valid flag of the correction gains the term `!line_missing` (`eco/fix/dm_timing.patch`), wired on one spare mux of the released masks with only Metal1 to Metal5 and Via1 to Via4 changed (the specification's section "Metal-only changes", run record `runs/fix-1.3.rst`). The released revisions are those of release 1.2 (commit 214888c, run rel12, `runs/release-1.2.rst`), rebuilt byte for byte, and the fix stage starts only from databases and GDS with their SHA-256 (`eco/fix/released.sha256`). The fixed revisions' figures below are from run r13, the sign-off with `--record` of run fx1's layouts, which were made from run rel12's databases. Every target of release 1.2 stands.
 
-| target | specification | base 1.2 (120.75 MHz) | ECO 1.2 (125 MHz) | base 1.1 | ECO 1.1 |
+| target | specification | base 1.3 (fixed) | base 1.2 | 125 MHz 1.3 (fixed) | 125 MHz 1.2 |
 |---|---|---|---|---|---|
-| power on the workload (typical) | at most 73.0 mW (base), 75.6 mW (ECO) | 70.7 mW | 73.2 mW | 70.2 mW | 72.7 mW |
-| clock power on the workload | at most 17.4 mW (base), 18.0 mW (ECO) | 15.9 mW | 16.5 mW | 15.7 mW | 16.2 mW |
-| main clock | 8.2815 ns (base), 8.0 ns (ECO); slow corner, 5% OCV, 240 ps | setup +0.124 ns | setup +0.102 ns | +0.052 ns | +0.096 ns |
-| hold | slow and fast corners, 50 ps | +0.020 ns (fast), +0.129 ns (slow) | +0.020 ns (fast) | +0.022 ns (fast) | +0.022 ns (fast) |
-| clock latency, port skew | port skew at most 0.5 ns | 2.66 ns, 0.20 ns (slow) | same tree | 2.65 ns, 0.19 ns | same tree |
-| clock slew at the registers | 150 ps (typical) | 134.0 ps | 134.0 ps | 111.7 ps | 111.7 ps |
-| APB clock | 20 ns, asynchronous | met in both modes | met in both modes | met | met |
-| scan shift | 40 ns, full scan | met; 9 chains shift clean | met; 9 chains shift clean | met | met |
-| latency, throughput | 10 clocks, 2 pixels a clock | 10, 2.0 (bench) | 10, 2.0 (bench) | 10, 2.0 | 10, 2.0 |
-| static IR drop | 3% per rail | 0.061% (0.73 mV) | 0.063% (0.75 mV) | 0.070% | 0.073% |
-| utilization | 56% at 2:1, outline frozen | 54.5%, die 2,892,008 um2 | 54.5%, same outline | 54.1% | 54.1% |
-| cells | about 33,000 (ceiling 66,000 logic cells) | 56,027 logic cells, 66,961 placed (1,050 of them spare) | same; 23 resized, 1 diode | 56,027, 66,036 placed | same; 19 resized |
-| ECO instances touched | at most 4% | | 24 of 65,921 (0.04%), one round | | 19 of 66,046 (0.03%) |
-| wire length, vias | | 3,937,414 um, 449,482 | 3,937,534 um, 449,489 | 3,915,666 um | 3,915,704 um |
+| behaviour of a line with a knot row not valid | the specification's "Late and missing rows" | passes unchanged | zero knots in place of the row | passes unchanged | zero knots in place of the row |
+| power on the workload (typical) | at most 73.0 mW (base), 75.6 mW (125 MHz) | 70.7 mW | 70.7 mW | 73.2 mW | 73.2 mW |
+| clock power on the workload | at most 17.4 mW (base), 18.0 mW (125 MHz) | 15.9 mW | 15.9 mW | 16.5 mW | 16.5 mW |
+| main clock | 8.2815 ns (base), 8.0 ns (125 MHz); slow corner, 5% OCV, 240 ps | setup +0.124 ns | +0.124 ns | +0.103 ns | +0.102 ns |
+| hold | slow and fast corners, 50 ps | +0.020 ns (fast), +0.129 ns (slow) | same | +0.020 ns (fast) | +0.020 ns (fast) |
+| clock latency, port skew | port skew at most 0.5 ns | 2.66 ns, 0.20 ns (slow) | same | same tree | same tree |
+| clock slew at the registers | 150 ps (typical) | 134.0 ps | 134.0 ps | 134.0 ps | 134.0 ps |
+| APB clock, scan shift | 20 ns; 40 ns, full scan | met; 9 chains shift clean | met | met; 9 chains shift clean | met |
+| latency, throughput | 10 clocks, 2 pixels a clock | 10, 2.0 (bench) | 10, 2.0 | 10, 2.0 | 10, 2.0 |
+| static IR drop | 3% per rail | 0.061% | 0.061% | 0.063% | 0.063% |
+| utilization | 56% at 2:1, outline frozen | 54.5%, die 2,892,008 um2 | 54.5% | 54.5%, same outline | 54.5% |
+| cells | about 33,000 (ceiling 66,000 logic cells) | 56,028 logic cells (one spare mux in use), 66,961 placed | 56,027, 66,961 | 56,028, 66,962 placed | 56,027, 66,962 |
+| change against the released masks | metal-only, base layers kept | 0 cells added, removed, resized or moved; 4 nets rerouted; 9 metal and via layers differ | | the same | |
+| wire length, vias | | 3,937,730 um, 449,488 | 3,937,414 um, 449,482 | 3,937,851 um, 449,495 | 3,937,534 um, 449,489 |
 | slew, capacitance, fanout | Liberty and SDC | clean | clean | clean | clean |
 | DRC, LVS, antenna | clean | clean | clean | clean | clean |
-| equivalence, frozen design | proved | to RTL and synthesis | to the base's synthesis; logic, clock tree, pins, outline unchanged | proved | proved |
-| gate simulation, coverage, mutants | sign-off bars | pass | pass | pass | pass |
+| equivalence, frozen design | proved | to the released synthesis plus the mux and to the changed RTL; base layers, clock tree, pins, outline as released | to RTL and synthesis | the same, against the 125 MHz revision | to the base's synthesis |
+| gate simulation, coverage, mutants, faults | sign-off bars; both faults of the new term caught | pass; 2 of 2 | pass | pass; 2 of 2 | pass |
 
-Clock power rose by 0.26 mW against release 1.1: the spare flip-flops add 75 sinks to the `clk` tree, and the tree was built again on the fitted wire RC, so the two are not separated. The spares take 14,833 um2 of cell area, which raised utilization from 54.1% to 54.5%. Clock slew at the registers rose from 111.7 to 134.0 ps (typical corner, against the sign-off's 150 ps); the tree of release 1.2 was built on the fitted wire RC, and the cause of the rise was not examined further. The clock trees of release 1.1 are drawn in `doc/images/clock_tree_1.1.png`; the tree plan is unchanged.
+Clock power rose by 0.26 mW from release 1.1 to 1.2: the spare flip-flops add 75 sinks to the `clk` tree, and the tree was built again on the fitted wire RC, so the two are not separated. Clock slew at the registers rose from 111.7 ps (release 1.1) to 134.0 ps (typical corner, against the sign-off's 150 ps) on one leaf net of the horizontal array's gated subtree, `clknet_4_5__leaf_u_interp.u_harray.clk_p4`, which drives seven clock pins over about 730 um. On the fitted clock wire RC the tree stage read its slowest sink at 0.187 ns, under its 0.2 ns mark for upsizing, so its driver stayed a `sg13g2_buf_8` where release 1.1 had a `sg13g2_buf_16`. The driver accounts for about 37 ps of the rise and 26.5 fF more extracted wire for the rest; the spare flip-flops play no part (`runs/layout-1.2.rst`, section "Clock slew at the registers"). The clock trees of release 1.1 are drawn in `doc/images/clock_tree_1.1.png`; the tree plan is unchanged. The fix's area is drawn in `doc/images/fix_1.3.svg` (`scripts/fix_picture.py`, run fx1).
 
 ## ECO rounds
 
@@ -62,12 +62,17 @@ The added cell is an antenna diode that the round's detailed route needed. Fille
 
 ## What is closed and what is open
 
-The RTL and the outline are frozen. Release 1.2 (commit 214888c) is **signed off**: run rel12 gave, from an empty build folder with one `make signoff SIGNOFF_FLAGS=--release`,
+The RTL and the outline are frozen; the fixed revisions' RTL is the patch in `eco/fix/`. Release 1.2 (commit 214888c) is **signed off**: run rel12 gave, from an empty build folder with one `make signoff SIGNOFF_FLAGS=--release`,
 
     SIGNOFF PASS demura: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS demura_eco: 32 passed; not applicable: levels, faults
 
-with the power goals met in both configurations, the record check passing (every main figure within 2% of `runs/signoff.csv`, renewed by run r12), scan shift through all nine chains of both layouts (spare flip-flops included), the four-state reset simulation, the redundancy proofs, the floorplan and utilization check on both layouts, the ECO's extraction equal to the sign-off's, and every hand-off view of both revisions written and read back. `signoff/pending` is empty. Releases 1.0 and 1.1 stay signed off at their own commits.
+with the power goals met, the record check passing, the project's own checks passing on both layouts and every hand-off view written and read back (`runs/release-1.2.rst`). The fixed revisions of release 1.3 passed the sign-off command in run r13, which renewed their rows of `runs/signoff.csv`:
+
+    SIGNOFF PASS demura_fix: 32 passed; not applicable: levels, record
+    SIGNOFF PASS demura_eco_fix: 32 passed; not applicable: levels, record
+
+and, on the same layouts, the scan shift through all nine chains, the four-state reset simulation of the fixed RTL, the floorplan and utilization check, the fix stage's checks on bad inputs (10 of 10 fail as they must) and the hand-off views of both (run h13). Release 1.3 is signed off only by one clean `make signoff SIGNOFF_FLAGS=--release` of the four revisions, which follows. `signoff/pending` is empty.
 
 Open, each with its reason:
 
@@ -81,7 +86,12 @@ Open, each with its reason:
 - Under `--release` the sign-off's DRC ran without the kit's extra rules (a release of over 10,000 cells). Run r12 ran them on the same layouts and passed. Density was not checked in any run, and the GDS has no metal fill: that is the chip's.
 - Three mutants survive (17, 96, 104). Each is proved redundant by `tests/formal/run.sh` (doc/design_review.rst).
 - Finer clock gating: 65 register groups on the free-running `clk` load on at most 5% of the workload's edges and take 6.1 mW (run r11's power report, `scripts/gating_candidates.py`); gating them needs an RTL change, which the freeze leaves to a later release.
-- The spare cells are placed and checked, but no metal-only change was tried on them. The farthest register lies 138 um from a module in a straight line (193 um along x and y), a little over the 130 um aimed at.
+- One spare mux (`spare_r3c01_mux`) is in use; 749 spare cells remain. The farthest register lies 138 um from a module in a straight line (193 um along x and y), a little over the 130 um aimed at.
+- The fixed revisions' testbench reaches three missing rows only in mid-frame, never at the bottom edge with row 180 in three window slots, and with `enable` 0 only lines with all four rows missing occur. It counts a valid line as corrected when at least one pair changed, which a table of zero offsets would not show. Three released tests (`apb_reset`, `clk_reset`, `commit_no_vsync`) had to load more rows in the fixed testbench, because their lines would otherwise pass unchanged under the new rule (`runs/fix-1.3.rst`).
+- The workload has no line with a missing row, so the power figures do not show the stopped array clocks of such lines.
+- `equiv` compares the fixed layouts with the released synthesis plus the mux, not with a fresh synthesis of the changed RTL, which maps about 3,700 cells of the arithmetic differently; `rtl` compares them with the changed RTL.
+- The fix stage is written for a change of connections on spare gates; a change that needs a spare flip-flop on a new clock or a new port is not covered by its checks.
+- The generated header of `flow/rc_fitted.tcl` names the local cache path of the release 1.1 database that the fit read. Changing it would change an input of every physical stage and rebuild the released layouts, so it stays.
 - The clock-tree power estimate before routing (`make clock-power`) is an estimate on placement or global-route parasitics at the typical corner only.
 
 ## Layout of the repository
@@ -91,27 +101,28 @@ Open, each with its reason:
 | `rtl/` | SystemVerilog, one module per file; `demura.sv` is the top |
 | `tb/` | self-checking top-level bench |
 | `model/` | bit-exact Python reference model and the generator of the bench's cross-check case |
-| `tests/` | model unit tests, case files, four-state reset simulation, scan shift simulation, formal proofs of redundant logic |
+| `tests/` | model unit tests, case files, four-state reset simulation, scan shift simulation, formal proofs of redundant logic, the faults of the fixed revisions, the fix stage's checks on bad inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) with the period as a variable |
 | `flow/` | Yosys synthesis and OpenROAD stages (Tcl, Python on OpenDB), settings in `flow/config.mk`, hand-off views |
-| `eco/` | the timing ECO: round script, each round's changes, extraction, timing, instance count |
-| `signoff/` | sign-off configurations of both revisions, the specification's locked limits, open items |
+| `eco/` | the timing ECO: round script, each round's changes, extraction, timing, instance count; `eco/fix/` the metal-only fix of release 1.3: RTL and testbench patches, the change, the fix stage and its checks, the released checksums |
+| `signoff/` | sign-off configurations of the four revisions, the specification's locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
-The project needs these tools on the path: `signoff` (the sign-off command, which judges every check of both revisions), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys with yosys-abc, Python 3, jq and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow scripts' platform files in `$FLOW_HOME`.
+The project needs these tools on the path: `signoff` (the sign-off command, which judges every check of the four revisions), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys with yosys-abc, Python 3, jq and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 ## Commands
 
 The test command is `bash .ci/run`, which runs `make ci`:
 
 - `signoff run signoff/demura.toml --only lock,design,bench,coverage,mutants` on the sources and bench,
-- `signoff validate` on the ECO's configuration,
+- `signoff validate` on the ECO's and the fixed revisions' configurations,
+- `signoff run signoff/demura_fix.toml --only design,bench`, the fixed revisions' testbench on the patched RTL (`make fix-src` patches the copies),
 - the flow through placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed database,
 - `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets,
 - the model's unit tests and the four-state reset simulation.
 
-`make signoff` rebuilds the base to GDS (with the post-route repair on the sign-off's extraction in its finish stage), runs the ECO rounds on its final database (`make eco`), runs the sign-off command on both revisions side by side, then the project's own checks on both final layouts (scan shift through every chain, four-state reset simulation, floorplan and utilization check, the ECO's extraction against the sign-off's), and writes the hand-off views of both revisions (`make handoff-both`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make bench`, `make early`, `make scan`, `make handoff`, `make clock-power` (an estimate of the workload power of one stage's database, from a sign-off run's activity, for ranking clock trees before routing), `make rc-fit` (fits the flow's wire RC to a sign-off run's extraction of a routed database and rewrites `flow/rc_fitted.tcl`) and `make rc-correlation` (the estimates against a sign-off run's extraction and slack on a routed database). The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
+`make signoff` rebuilds the base to GDS (with the post-route repair on the sign-off's extraction in its finish stage), runs the base's sign-off while the ECO rounds (`make eco`) and the metal-only fix of both revisions (`make fix`) run, then the sign-off command on the other three revisions side by side, then the project's own checks on all four final layouts (scan shift through every chain, four-state reset simulation of both RTLs, floorplan and utilization check, the ECO's extraction against the sign-off's, the fix stage's checks on bad inputs, and that every input of a released stage equals release 1.2's), and writes the hand-off views of all four revisions (`make handoff-all`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make fix` (the fixed revisions in `build/demura_fix` and `build/demura_eco_fix`, from the released final databases), `make bench`, `make early`, `make scan`, `make handoff`, `make clock-power` (an estimate of the workload power of one stage's database, from a sign-off run's activity, for ranking clock trees before routing), `make rc-fit` (fits the flow's wire RC to a sign-off run's extraction of a routed database and rewrites `flow/rc_fitted.tcl`) and `make rc-correlation` (the estimates against a sign-off run's extraction and slack on a routed database). The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
