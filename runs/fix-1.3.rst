@@ -42,7 +42,19 @@ pin                                    release 1.2                         relea
 =====================================  ==================================  ==================================
 
 The tie net ``spare_r3c01_lo2`` keeps exactly the tie cell, ``xnor/A``,
-``xnor/B``, ``mux/A1`` and ``flop/D``.
+``xnor/B``, ``mux/A1`` and ``flop/D``. In the hand-off netlist the change
+reads (``diff`` of ``demura.v``, release 1.2 against the fixed base)::
+
+    >  wire eco_stage_valid0;
+    <  sg13g2_mux2_2 spare_r3c01_mux (.A0(spare_r3c01_lo2),
+    >  sg13g2_mux2_2 spare_r3c01_mux (.A0(\u_interp.u_harray.u_gate_p1.enable ),
+    <     .S(spare_r3c01_lo2));
+    >     .S(\u_interp.u_timing.line_missing ),
+    >     .X(eco_stage_valid0));
+    <     .D(\u_interp.u_harray.u_gate_p1.enable ),
+    >     .D(eco_stage_valid0),
+    <  sg13g2_slgcp_1 \u_interp.u_harray.u_gate_p1.u_icg  (.GATE(\u_interp.u_harray.u_gate_p1.enable ),
+    >  sg13g2_slgcp_1 \u_interp.u_harray.u_gate_p1.u_icg  (.GATE(eco_stage_valid0),
 
 Route
 -----
@@ -147,11 +159,41 @@ so, because their stimulus relied on the old rule:
   are corrected again and a configuration taken there is still seen (544
   corrected pairs, as released).
 
-Each hunk of the patch has a reason in its own context: the per-line record
-of missing rows and the pixel-for-pixel check (hunks 1 to 7), the short
-frames (8, 14 to 17), the line-by-line checks of ``late_row`` (9 to 12),
-the ``clk_reset`` watchdog and check (13) and the ``commit_no_vsync``
-frame (18).
+Why each hunk of the patch changed:
+
+=========  ==========  ===============================================================
+hunk       locked      why
+           line
+=========  ==========  ===============================================================
+1          805         ``line_missing`` holds how many of the four window rows of the
+                       line being decided are not valid
+2          836         ``hist_line`` and ``hist_missing`` carry each pair's line and
+                       that count through the ten-stage history to the output check
+3          863         per-line records at the output (missing rows, pairs, changed
+                       pairs), keyed by the source's line
+4          1143        ``decide_line`` counts the rows that are not valid
+5          1216        ``model_edge`` stores the line and the count with each pair
+6          1233        the scoreboard's rule: a candidate configuration corrects a pair
+                       only if its line has every row valid
+7          1296        ``check_outputs`` fails any pair with DE on a line with rows not
+                       valid whose output differs from its input, in every test
+8          1891        the short frame gets 11 lines of vertical blanking instead of 4,
+                       so that rows 0 to 2 load before its line
+9          2145        ``check_lines``: a line with rows not valid is unchanged, and
+                       with correction on every other line changes
+10         2172        ``late_row`` frame 2: a row completed at the HSYNC edge itself
+                       leaves its line corrected
+11         2185        frame 3: a row completed one edge later leaves its line unchanged
+12         2202        frame 4 checked line by line, and the new frames 5 (rows 0 to 3
+                       late), 6 (the same with ``bypass`` 1) and 7 (``enable`` 0), each
+                       with its status check
+13         2215        ``clk_reset``: watchdog 60,000 to 80,000 cycles for the longer
+                       frames, and a line whose rows are not all valid fails the run
+14 to 17   2231 to     the short frames of ``clk_reset`` and ``apb_reset`` send rows 0
+           2547        to 2 instead of row 0
+18         2601        ``commit_no_vsync`` sends row 3 in its first frame, so that lines
+                       8 to 13 are corrected again
+=========  ==========  ===============================================================
 
 Both faults of each fixed configuration fail the testbench:
 ``tests/faults/fix_drop_term.patch`` (the term dropped) fails ``late_row``,
@@ -191,7 +233,19 @@ released stage (``rtl``, ``tb``, ``constraints``, ``flow``, both design
 descriptions, the ECO's scripts, ``tests/cases``, the stamp script, the
 floorplan check and the released sign-off configurations) with release 1.2
 and found no difference. ``make signoff`` runs it as one of the own checks.
-The ``Makefile`` changed, but no stage stamp reads it.
+The ``Makefile`` changed, but no stage stamp reads it. Between 214888c and
+the release candidate 991af1d, 37 files changed, all outside the released
+stages' inputs::
+
+    $ git diff --name-only 214888c 991af1d -- rtl tb constraints flow design.json eco/design.json \
+        eco/eco.mk eco/round.tcl eco/round1.tcl eco/extract.tcl eco/timing.tcl eco/count.py \
+        eco/table.py scripts/stamp.py scripts/check_floorplan.py tests/cases signoff/demura.limits.toml \
+        signoff/demura_common.toml signoff/demura_sources.toml signoff/demura.toml signoff/demura_eco.toml
+    $
+
+    changed: eco/fix (13 files), tests/fix (3), tests/faults (2), tests/test_model.py, tests/formal/run.sh,
+    signoff/demura_fix.toml, signoff/demura_eco_fix.toml, scripts/released_inputs.sh, scripts/fix_picture.py,
+    model/demura_model.py, Makefile, README.md, doc/ and runs/ files
 
 Sign-off
 --------

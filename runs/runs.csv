@@ -33,3 +33,6 @@ fx1,make build/demura_fix/final.odb build/demura_eco_fix/final.odb on the releas
 r13,signoff run signoff/demura_fix.toml --record on fx1's base fix: SIGNOFF PASS (32 passed; faults 2 of 2); 70.73 mW (clock 15.94),2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none (4 nets),0,909328,54.5,,fix-1.3.rst
 r13,"same, demura_eco_fix on fx1's 125 MHz fix: SIGNOFF PASS (32 passed; faults 2 of 2); 73.20 mW (clock 16.50)",2370.72 x 1186.92,8.0,+0.103,0,+0.020,none (4 nets),0,909432,54.5,,fix-1.3.rst
 h13,"make handoff-fix and handoff-eco-fix on fx1's layouts: every view written and read back; LEF unchanged, models within 0.27 ps",2370.72 x 1186.92,8.2815,,,,,,,,,fix-1.3.rst
+rel13,release 1.3: clean make signoff --release of 991af1d: SIGNOFF PASS demura (31) and demura_eco (32) with layouts byte for byte rel12,2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,11,release-1.3.rst
+rel13,"same run, fixed base: SIGNOFF PASS demura_fix (33 passed, faults 2 of 2); layouts byte for byte fx1",2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none (4 nets),0,909328,54.5,,release-1.3.rst
+rel13,"same run, fixed 125 MHz revision: SIGNOFF PASS demura_eco_fix (33 passed, faults 2 of 2); all own checks and hand-off views of the four revisions",2370.72 x 1186.92,8.0,+0.103,0,+0.020,none (4 nets),0,909432,54.5,,release-1.3.rst

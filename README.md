@@ -24,7 +24,7 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
-**Release 1.3** adds the two fixed revisions. In each, the valid flag of the correction gains the term `!line_missing` (`eco/fix/dm_timing.patch`), wired on one spare mux of the released masks with only Metal1 to Metal5 and Via1 to Via4 changed (the specification's section "Metal-only changes", run record `runs/fix-1.3.rst`). The released revisions are those of release 1.2 (commit 214888c, run rel12, `runs/release-1.2.rst`), rebuilt byte for byte, and the fix stage starts only from databases and GDS with their SHA-256 (`eco/fix/released.sha256`). The fixed revisions' figures below are from run r13, the sign-off with `--record` of run fx1's layouts, which were made from run rel12's databases. Every target of release 1.2 stands.
+**Release 1.3** is commit 991af1d. It adds the two fixed revisions. In each, the valid flag of the correction gains the term `!line_missing` (`eco/fix/dm_timing.patch`), wired on one spare mux of the released masks with only Metal1 to Metal5 and Via1 to Via4 changed (the specification's section "Metal-only changes", run record `runs/fix-1.3.rst`). The released revisions are those of release 1.2 (commit 214888c, `runs/release-1.2.rst`), rebuilt byte for byte, and the fix stage starts only from databases and GDS with their SHA-256 (`eco/fix/released.sha256`). All figures come from run rel13, one clean `make signoff SIGNOFF_FLAGS=--release` of commit 991af1d from an empty build folder (`runs/release-1.3.rst`), which gave SIGNOFF PASS for all four configurations, power goals and faults included, passed the project's own checks on all four layouts and wrote every hand-off view; its layouts equal those of runs rel12 (released) and fx1 (fixed), whose sign-off run r13 recorded the fixed revisions' figures. Every target of release 1.2 stands. Releases 1.0 (d15f723), 1.1 (f1bbfad) and 1.2 (214888c) stay buildable from their own commits. Commits after 991af1d change documents and run records only.
 
 | target | specification | base 1.3 (fixed) | base 1.2 | 125 MHz 1.3 (fixed) | 125 MHz 1.2 |
 |---|---|---|---|---|---|
@@ -62,21 +62,18 @@ The added cell is an antenna diode that the round's detailed route needed. Fille
 
 ## What is closed and what is open
 
-The RTL and the outline are frozen; the fixed revisions' RTL is the patch in `eco/fix/`. Release 1.2 (commit 214888c) is **signed off**: run rel12 gave, from an empty build folder with one `make signoff SIGNOFF_FLAGS=--release`,
+The RTL and the outline are frozen; the fixed revisions' RTL is the patch in `eco/fix/`. Release 1.3 (commit 991af1d) is **signed off**: run rel13 gave, from an empty build folder with one `make signoff SIGNOFF_FLAGS=--release`,
 
     SIGNOFF PASS demura: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS demura_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS demura_fix: 33 passed; not applicable: levels
+    SIGNOFF PASS demura_eco_fix: 33 passed; not applicable: levels
 
-with the power goals met, the record check passing, the project's own checks passing on both layouts and every hand-off view written and read back (`runs/release-1.2.rst`). The fixed revisions of release 1.3 passed the sign-off command in run r13, which renewed their rows of `runs/signoff.csv`:
-
-    SIGNOFF PASS demura_fix: 32 passed; not applicable: levels, record
-    SIGNOFF PASS demura_eco_fix: 32 passed; not applicable: levels, record
-
-and, on the same layouts, the scan shift through all nine chains, the four-state reset simulation of the fixed RTL, the floorplan and utilization check, the fix stage's checks on bad inputs (10 of 10 fail as they must) and the hand-off views of both (run h13). Release 1.3 is signed off only by one clean `make signoff SIGNOFF_FLAGS=--release` of the four revisions, which follows. `signoff/pending` is empty.
+with the power goals met and both faults of the new term caught in each fixed configuration, the record check passing (every main figure within 2% of `runs/signoff.csv`, whose fixed rows run r13 renewed), scan shift through all nine chains of the four layouts, the four-state reset simulation and the redundancy proofs on both RTLs, the floorplan and utilization check on the four layouts, the ECO's extraction equal to the sign-off's, the fix stage's checks on bad inputs (10 of 10 fail as they must), every released stage input equal to release 1.2's, and every hand-off view of the four revisions written and read back. `signoff/pending` is empty. Releases 1.0 to 1.2 stay signed off at their own commits.
 
 Open, each with its reason:
 
-- Hold keeps 20 ps at the fast corner in both revisions. A chip that times the block flat sees other clock arrivals at its ports than the sign-off's driver gives, so hold at the block's inputs must be judged again there.
+- Hold keeps 20 ps at the fast corner in all four revisions. A chip that times the block flat sees other clock arrivals at its ports than the sign-off's driver gives, so hold at the block's inputs must be judged again there.
 - The fitted wire RC brings the global-route estimate within 0.09 ns of the sign-off in median over its worst endpoints, but on release 1.2's layout its worst slack still read 0.205 ns better than the sign-off's (+0.329 against +0.124 ns). The long nets of the vertical stage's fan-out trees read up to 26% less capacitance than extracted, which one value per layer cannot follow (`runs/parasitics-1.2.rst`). The post-route repair on the sign-off's extraction stays as the guard; on run r12 it changed 3 cells.
 - The placement estimate was not improved by the fit: it still reads about 0.3 ns better than the sign-off over the worst endpoints (Steiner trees see no detours or via stacks).
 - The CDL view was read back pin by pin against the Verilog netlist but not itself run through LVS; the sign-off's LVS compared the GDS with the database that the CDL is written from. Its net names keep the database's escaped brackets, and how a chip's LVS tool reads them was not tried.
