@@ -416,11 +416,11 @@ table says (rows R18 to R24).
 Metal-only change on the spare cells (release 1.3)
 --------------------------------------------------
 
-The plan of release 1.3 (a change of function wired on the spare cells of
-both released revisions, proved against the changed RTL and signed off as two
-new mask revisions) was reviewed for ways in which the fix could pass its
-checks and still be wrong. Each case has a run or test that covers it (rows
-R25 to R29).
+Release 1.3 wires a change of function on the spare cells of both released
+revisions, proves it against the changed RTL and signs it off as two new
+mask revisions. The cases below are ways in which such a fix could pass its
+checks and still be wrong. Each has a run or test that covers it (rows R25
+to R29).
 
 .. list-table::
    :header-rows: 1

@@ -145,8 +145,8 @@ three, two and one in mid-frame), the same with ``bypass`` 1, and ``enable``
 0. ``refill_late`` is checked after each frame against the testbench's own
 count of late lines.
 
-The issue's aim was to run every other test unchanged. Three did not stay
-so, because their stimulus relied on the old rule:
+Every other test was meant to run unchanged. Three could not, because their
+stimulus relied on the old rule:
 
 - ``apb_reset`` and ``clk_reset`` load only row 0 before their short
   frames. Under the new rule those lines pass unchanged, so ``apb_reset``
