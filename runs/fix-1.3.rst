@@ -1,5 +1,5 @@
 Metal-only change of release 1.3, runs fx1 and r13
-=================================================
+==================================================
 
 Release 1.3 changes one rule of the specification. A line whose four knot
 rows are not all valid at its prefetch now passes unchanged, as in bypass,

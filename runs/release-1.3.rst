@@ -27,8 +27,7 @@ ECO rounds 0 and 1                     17          11:58:08
 fixed 125 MHz revision                 14          12:11:37
 sign-off of ``demura``, release        32          12:14:00
 sign-off of ``demura_eco``, release    35          12:49:39
-sign-off of ``demura_eco_fix``,        40          12:54:30
-release
+sign-off of ``demura_eco_fix``         40          12:54:30
 sign-off of ``demura_fix``, release    42          12:56:00
 own checks on the four layouts         18          13:14
 hand-off views of the four revisions   4           13:17:45
