@@ -6,8 +6,10 @@ release=${1:-214888c}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-inputs=(rtl tb constraints flow design.json eco/design.json eco/eco.mk eco/round.tcl eco/round1.tcl eco/extract.tcl
-  eco/timing.tcl eco/count.py eco/table.py scripts/stamp.py scripts/check_floorplan.py tests/cases
+# The testbench and the case files that only tests read are left out: no layout stage reads them, and
+# release 1.4 changed the workload and added cases.
+inputs=(rtl constraints flow design.json eco/design.json eco/eco.mk eco/round.tcl eco/round1.tcl eco/extract.tcl
+  eco/timing.tcl eco/count.py eco/table.py scripts/stamp.py scripts/check_floorplan.py tests/cases/model_expected.txt
   signoff/demura.limits.toml signoff/demura_common.toml signoff/demura_sources.toml signoff/demura.toml
   signoff/demura_eco.toml)
 

@@ -645,6 +645,12 @@ module demura_tb;
     knot_queue.push_back(item);
   endfunction
 
+  // drops every queued word and rate change, and the word on offer
+  function automatic void knot_flush();
+    knot_queue.delete();
+    knot_offer = 1'b0;
+  endfunction
+
   function automatic void knot_push(input logic [47:0] data, input logic first, input gate_kind_t gate,
                                     input int gate_index, input int gate_delay);
     knot_item_t item;
@@ -873,6 +879,24 @@ module demura_tb;
   int model_checksum_pixels = 0;
   int model_sample_hits = 0;
 
+  // Power window of whole lines, from the prefetch of one line to the prefetch of a later one.
+  // Each valid row's bank is read 325 times in a line of 1280 pairs: columns 0, 0 and 1 to 320,
+  // and three more of column 320 that fill the window's run-ahead. These counts feed the power
+  // figures only, and the macro power check compares them with the netlist's activity.
+  localparam int LINE_READS = 325;
+  int window_from_line = -1;
+  int window_to_line = -1;
+  bit window_open = 0;
+  int window_first_edge = 0;
+  int window_end_edge = 0;
+  real window_start_ns = 0.0;
+  real window_end_ns = 0.0;
+  int window_words = 0;
+  int window_reads [5];
+  int window_writes [5];
+  int refill_start [int];
+  int prefetch_edge [int];
+
   function automatic bit config_in(input config_t cfg, input config_t list [$]);
     foreach (list[i]) begin
       if (list[i] == cfg) begin
@@ -1018,6 +1042,7 @@ module demura_tb;
     de_lines = 0;
     last_restart_edge = at_edge;
     restart_slot[vs_started - 1] = slot;
+    prefetch_edge.delete();
   endfunction
 
   function automatic bit bank_free(input int row);
@@ -1035,6 +1060,12 @@ module demura_tb;
   function automatic void write_word(input int row, input int col, input logic [47:0] word, input int at_edge);
     int b;
     b = row % 5;
+    if (window_open) begin
+      window_writes[b]++;
+      if (col == 0) begin
+        refill_start[row] = at_edge;
+      end
+    end
     if (col == 0) begin
       bank_row[b] = row;
       bank_has[b] = 1'b1;
@@ -1060,6 +1091,9 @@ module demura_tb;
 
   function automatic void accept_word(input logic [47:0] word, input logic first, input int at_edge);
     words_accepted++;
+    if (window_open) begin
+      window_words++;
+    end
     case (loader_state)
       L_IDLE: begin
         fail("knot word accepted before the first VSYNC after reset");
@@ -1175,6 +1209,40 @@ module demura_tb;
     end
   endfunction
 
+  // The window opens and closes half a clock before the edge that samples the HSYNC leading edge,
+  // so that it spans whole clock periods.
+  function automatic void window_edge(input int at_edge, input int line);
+    prefetch_edge[line] = at_edge;
+    if (window_open && line == window_to_line) begin
+      window_open = 1'b0;
+      figure_window = 1'b0;
+      window_end_edge = at_edge;
+      window_end_ns = $realtime - clk_period_ns;
+    end else if (!window_open && window_first_edge == 0 && line == window_from_line) begin
+      window_open = 1'b1;
+      figure_window = 1'b1;
+      window_first_edge = at_edge;
+      window_start_ns = $realtime - clk_period_ns;
+    end
+  endfunction
+
+  function automatic void count_line_reads();
+    bit used [5];
+    for (int b = 0; b < 5; b++) begin
+      used[b] = 1'b0;
+    end
+    for (int t = 0; t < 4; t++) begin
+      if (line_valid[t]) begin
+        used[line_rows[t] % 5] = 1'b1;
+      end
+    end
+    for (int b = 0; b < 5; b++) begin
+      if (used[b]) begin
+        window_reads[b] += LINE_READS;
+      end
+    end
+  endfunction
+
   // one clk edge of the model, with the stimulus that the DUT sampled there
   function automatic void model_edge(input int at_edge, input bit active);
     int h;
@@ -1191,6 +1259,9 @@ module demura_tb;
     end
     if (restart_edge == at_edge) begin
       model_restart(at_edge);
+    end
+    if (next_hs && !prev_hs) begin
+      window_edge(at_edge, (next_vs && !prev_vs) ? 0 : de_lines);
     end
     check_ready(next_ready, at_edge);
     if (next_kvalid && next_ready) begin
@@ -1225,6 +1296,9 @@ module demura_tb;
         line_y = de_lines;
         de_lines++;
         first_de_of_line(at_edge);
+        if (window_open) begin
+          count_line_reads();
+        end
       end
       hist_x[h] = 2 * line_pairs;
       hist_y[h] = line_y;
@@ -1917,38 +1991,105 @@ module demura_tb;
 
   // Runs
 
+  // The workload's nominal knot stream comes from a quad SPI flash read at half the pixel clock,
+  // one 48-bit word every 24 clocks, sent as soon as the block is ready. Rows 0 to 4 load at full
+  // rate in the vertical blanking, which lies outside the power window.
+  localparam int KNOT_NOMINAL_CLOCKS = 24;
+
   task automatic test_workload();
     frame_t f;
     config_t cfg;
     int vs_index;
     int first_active;
-    real start_ns;
+    int line_clocks;
+    int lines;
+    int rows_refilled;
+    int need_line;
+    bit stream_held;
+    string fault;
     real ratio;
     int s;
-    bench_start(100000);
+
+    // The 125 MHz revisions serve a panel with longer horizontal blanking and the same line rate.
+    line_clocks = int'(1360.0 * 8.2815 / clk_period_ns);
+    void'($value$plusargs("line_clocks=%d", line_clocks));
+    stream_held = $test$plusargs("stream_held");
+    if (!$value$plusargs("workload_fault=%s", fault)) begin
+      fault = "";
+    end
+    if (fault != "" && fault != "short_row") begin
+      fail($sformatf("workload: unknown fault %s", fault));
+    end
+    if (line_clocks < 1360) begin
+      fail($sformatf("workload: line of %0d clocks, shorter than the base panel's 1360", line_clocks));
+    end
+    bench_start(200000);
     cfg = random_config();
     commit_config(cfg);
-    f = frame_geometry(1280, 2, 16, 1);
+
+    // One frame whose last active line ends the window. Rows 5 and 6 stream in at the nominal rate
+    // from the prefetch of line 16 on. With the stream held the window ends at line 24, the last
+    // prefetch that finds its rows without a refill.
+    window_from_line = 16;
+    window_to_line = stream_held ? 24 : 32;
+    f = frame_geometry(1280, 2, window_to_line, 1);
+    f.len = line_clocks;
     f.data_ver = seed;
     expect_rows_valid = 1'b1;
     knot_rate(1, 1, 0);
     run_frame(f, seed + 7, 4, vs_index, first_active);
-    wait_line(first_active);
-    figure_window = 1'b1;
-    start_ns = $realtime;
+    if (!stream_held) begin
+      knot_rate(1, KNOT_NOMINAL_CLOCKS, 0);
+      knot_rows(seed + 7, 5, 0, 6, (fault == "short_row") ? KNOT_COLS - 2 : KNOT_COLS - 1, G_NONE, 0, 0);
+    end
     wait_video_idle();
-    figure_window = 1'b0;
+    if (window_end_edge == 0) begin
+      fail("workload: the window did not close");
+    end
     if (out_prev_de) begin
       out_de_span += out_de_last - out_de_first + 1;
     end
-    if (out_de_pairs != 16 * 1280) begin
-      fail($sformatf("workload: %0d output pairs with DE, expected %0d", out_de_pairs, 16 * 1280));
+    lines = window_to_line - window_from_line;
+    if (out_de_pairs != lines * 1280) begin
+      fail($sformatf("workload: %0d output pairs with DE, expected %0d", out_de_pairs, lines * 1280));
     end
     check_status(1, "workload");
+
+    // The window's premise: whole rows streamed in, each in time for its prefetch
+    rows_refilled = refill_start.size();
+    if (window_words != rows_refilled * KNOT_COLS) begin
+      fail($sformatf("workload: %0d knot words accepted in the window, expected %0d for %0d refilled rows",
+                     window_words, rows_refilled * KNOT_COLS, rows_refilled));
+    end
+    foreach (refill_start[row]) begin
+      need_line = 8 * ((row > 2) ? row - 2 : 0);
+      if (!row_done_edge.exists(row)) begin
+        fail($sformatf("workload: refilled row %0d not complete at the prefetch of line %0d", row, need_line));
+      end else if (prefetch_edge.exists(need_line) && row_done_edge[row] > prefetch_edge[need_line]) begin
+        fail($sformatf("workload: refilled row %0d complete at edge %0d, after the prefetch of line %0d at edge %0d",
+                       row, row_done_edge[row], need_line, prefetch_edge[need_line]));
+      end
+    end
+    if (rows_refilled != (stream_held ? 0 : 2)) begin
+      fail($sformatf("workload: %0d rows refilled in the window, expected %0d", rows_refilled, stream_held ? 0 : 2));
+    end
+
     ratio = (out_de_span > 0) ? 2.0 * out_de_pairs / out_de_span : 0.0;
     $display("FIGURE pixels_per_clock %0.4f", ratio);
-    $display("FIGURE workload_start_ns %0.1f", start_ns);
-    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE workload_start_ns %0.3f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.3f", window_end_ns);
+    $display("FIGURE workload_clocks %0d", window_end_edge - window_first_edge);
+    $display("FIGURE workload_line_clocks %0d", line_clocks);
+    $display("FIGURE workload_words %0d", window_words);
+    $display("FIGURE workload_rows %0d", rows_refilled);
+    for (int b = 0; b < 5; b++) begin
+      $display("FIGURE workload_bank%0d_reads %0d", b, window_reads[b]);
+      $display("FIGURE workload_bank%0d_writes %0d", b, window_writes[b]);
+    end
+
+    // The frames after the window load their rows at full rate from an empty queue
+    knot_flush();
+    knot_rate(1, 1, 0);
 
     // gray stage with levels and gaps that set every bit, one configuration a frame
     f = frame_geometry(128, 11, 8, 1);

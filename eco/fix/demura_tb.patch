@@ -1,6 +1,6 @@
 --- a/tb/demura_tb.sv
 +++ b/tb/demura_tb.sv
-@@ -805,6 +805,7 @@
+@@ -811,6 +811,7 @@
    bit line_valid [4];
    int line_rows [4];
    bit line_decided = 0;
@@ -8,7 +8,7 @@
  
    // configuration model
    config_t shadow_cand [$];
-@@ -836,6 +837,8 @@
+@@ -842,6 +843,8 @@
    int hist_y [HIST];
    int hist_edge [HIST];
    bit hist_free [HIST];
@@ -17,7 +17,7 @@
  
    // pairs after a mark inside a table, up to the next HSYNC, may take either table's knots
    bit line_free = 0;
-@@ -863,6 +866,11 @@
+@@ -869,6 +872,11 @@
    int words_accepted = 0;
    int words_discarded = 0;
  
@@ -29,7 +29,7 @@
    // model cross-check frame
    int sample_r [int];
    int sample_g [int];
-@@ -1143,15 +1151,20 @@
+@@ -1177,15 +1185,20 @@
      int y;
      y = vs_same ? 0 : de_lines;
      interval = y >> 3;
@@ -50,7 +50,7 @@
    endfunction
  
    function automatic void first_de_of_line(input int at_edge);
-@@ -1216,6 +1229,8 @@
+@@ -1287,6 +1300,8 @@
      hist_free[h] = line_free;
      hist_x[h] = -1;
      hist_y[h] = -1;
@@ -59,7 +59,7 @@
      for (int i = 0; i < MAX_CAND; i++) begin
        hist_exp[h][i] = next_data;
      end
-@@ -1233,7 +1248,7 @@
+@@ -1307,7 +1322,7 @@
          plane_offsets(2 * line_pairs + 1, 1);
          for (int i = 0; i < slot_ncand[slot]; i++) begin
            cfg = slot_cand[slot][i];
@@ -68,7 +68,7 @@
              p0 = correct_pixel(next_data[29:0], cfg, 0);
              p1 = correct_pixel(next_data[59:30], cfg, 1);
              hist_exp[h][i] = {p1, p0};
-@@ -1296,6 +1311,17 @@
+@@ -1370,6 +1385,17 @@
        out_prev_de = pix_out_de;
        return;
      end
@@ -86,7 +86,7 @@
      s = hist_slot[h];
      match = '0;
      corrected = 1'b0;
-@@ -1891,10 +1917,10 @@
+@@ -1965,10 +1991,10 @@
      return found;
    endfunction
  
@@ -99,7 +99,7 @@
      f.data_ver = version;
      return f;
    endfunction
-@@ -2145,8 +2171,38 @@
+@@ -2283,8 +2309,38 @@
      check_status(1, "vblank_load");
    endtask
  
@@ -138,7 +138,7 @@
      frame_t f;
      int vs_index;
      int first_active;
-@@ -2172,6 +2228,9 @@
+@@ -2310,6 +2366,9 @@
      if (!row_done_edge.exists(2) || row_done_edge[2] != hs_edge[first_active + 2]) begin
        fail("late_row: the last word of row 2 was not accepted at the HSYNC edge of line 2");
      end
@@ -148,7 +148,7 @@
      check_status(1, "late_row frame 2");
      clear_status();
  
-@@ -2185,6 +2244,9 @@
+@@ -2323,6 +2382,9 @@
      if (!row_done_edge.exists(2) || row_done_edge[2] != hs_edge[first_active + 2] + 1) begin
        fail("late_row: the last word of row 2 was not accepted one edge after the HSYNC of line 2");
      end
@@ -158,7 +158,7 @@
      check_status(1, "late_row frame 3");
      clear_status();
  
-@@ -2202,7 +2264,54 @@
+@@ -2340,7 +2402,54 @@
      if (late_events - late_before != 1) begin
        fail($sformatf("late_row: %0d late lines in frame 4, expected 1 (line 8)", late_events - late_before));
      end
@@ -213,7 +213,7 @@
    endtask
  
    // a reset of clk alone at each point of a commit, then the next frame
-@@ -2215,8 +2324,9 @@
+@@ -2353,8 +2462,9 @@
      int s;
      bit err;
      real delay_ns;
@@ -224,7 +224,7 @@
      // the stream drops valid in one cycle of ten
      knot_rate(1, 1, 10);
      cfg = random_config();
-@@ -2231,7 +2341,7 @@
+@@ -2369,7 +2479,7 @@
      knot_queue.delete();
      wait_video_idle();
      wait_clk(RELOAD_BOUND);
@@ -233,7 +233,7 @@
      wait_video_idle();
      s = restart_slot[vs_index];
      if (slot_ncand[s] != 1 || slot_cand[s][0] != cfg || slot_outcome(s) != 0) begin
-@@ -2250,7 +2360,7 @@
+@@ -2388,7 +2498,7 @@
        end
      join
      wait_clk(RELOAD_BOUND);
@@ -242,7 +242,7 @@
      wait_video_idle();
      s = restart_slot[vs_index];
      if (slot_ncand[s] != 1 || slot_cand[s][0] != cfg) begin
-@@ -2314,7 +2424,7 @@
+@@ -2452,7 +2562,7 @@
        wait_commit_idle("after a reset in a commit");
        commit_open = 1'b0;
        wait_clk(RELOAD_BOUND + 4);
@@ -251,7 +251,7 @@
        wait_video_idle();
        s = restart_slot[vs_index];
        if (slot_ncand[s] != 1 || slot_cand[s][0] != cfg || slot_outcome(s) != 0) begin
-@@ -2547,7 +2657,7 @@
+@@ -2685,7 +2795,7 @@
        apb_check(ADDR_CTRL);
        apb_check(ADDR_LEVEL);
        apb_check(ADDR_GAP + 12'd12);
@@ -260,7 +260,7 @@
        wait_video_idle();
        s = restart_slot[vs_index];
        outcome = slot_outcome(s);
-@@ -2601,7 +2711,7 @@
+@@ -2739,7 +2849,7 @@
      cfg1 = random_config();
      cfg2 = random_config();
      commit_config(cfg0);
