@@ -31,6 +31,7 @@ else
     exit 1
   fi
   cp -r tests/cases/macro_power/. "$good/"
+  mv "$good/activity/run_output.txt" "$good/activity/run.log"
   cp "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib" "$good/power/macro0.lib"
   cp "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib" "$good/power/macro1.lib"
 fi
