@@ -183,7 +183,8 @@ formal:
 # failed, its result is a line of signoff.txt, and any failure fails the target.
 SIGNOFF_JOBS := 5
 OWN_STEPS := scan eco-scan fix-scan eco-fix-scan fourstate fix-fourstate formal fix-formal floorplan eco-floorplan fix-floorplan \
-  eco-fix-floorplan endpoints parasitics fix-bad-inputs released-inputs
+  eco-fix-floorplan endpoints parasitics fix-bad-inputs released-inputs fixed-layouts premise fix-premise \
+  macro-power eco-macro-power fix-macro-power eco-fix-macro-power macro-power-bad-inputs
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
@@ -273,8 +274,49 @@ signoff-parasitics:
 	scripts/same_spef.sh $(ECO_BUILD)/round0/eco.spef build/signoff/demura/parasitics/typ_1p20V_25C.spef
 	scripts/same_spef.sh $(ECO_BUILD)/final.spef build/signoff/demura_eco/parasitics/typ_1p20V_25C.spef
 
+# The fixed revisions' layouts as release 1.3 signed them off
+signoff-fixed-layouts: fix
+	python3 eco/fix/gds_sha256.py --check signoff/fixed_layouts.sha256 $(FIX_BUILD)/final.odb $(FIX_BUILD)/final.gds \
+	  $(ECO_FIX_BUILD)/final.odb $(ECO_FIX_BUILD)/final.gds
+
+# The workload's premise checks fail on a short stream, in the benches that the sign-off built
+signoff-premise:
+	tests/bench/premise.sh build/signoff/demura/bench/obj/bench
+
+signoff-fix-premise:
+	tests/bench/premise.sh build/signoff/demura_fix/bench/obj/bench
+
+# SRAM access power from the workload's counts, and the total corrected with it, held to each power goal
+MACRO_POWER := python3 scripts/macro_power.py --pending signoff/pending
+signoff-macro-power:
+	$(MACRO_POWER) build/signoff/demura --config signoff/demura.toml
+
+signoff-eco-macro-power:
+	$(MACRO_POWER) build/signoff/demura_eco --config signoff/demura_eco.toml
+
+signoff-fix-macro-power:
+	$(MACRO_POWER) build/signoff/demura_fix --config signoff/demura_fix.toml
+
+signoff-eco-fix-macro-power:
+	$(MACRO_POWER) build/signoff/demura_eco_fix --config signoff/demura_eco_fix.toml
+
+# The macro power check on damaged copies of the base's sign-off output must fail
+signoff-macro-power-bad-inputs:
+	tests/power/bad_inputs.sh build/signoff/demura signoff/demura.toml
+
+# Power with the knot stream held off, a sign-off power run of its own per revision (not part of make signoff)
+HELD_REVISIONS := demura demura_eco demura_fix demura_eco_fix
+HELD_JOBS ?= 3
+.PHONY: power-held
+power-held: $(addprefix power-held-,$(HELD_REVISIONS))
+
+power-held-%:
+	python3 scripts/held_config.py signoff/$*.toml build/power_held
+	signoff run build/power_held/$*_held.toml --only power -j $(HELD_JOBS) --out build/power_held/$*
+	$(MACRO_POWER) build/power_held/$* --config build/power_held/$*_held.toml --report | tee build/power_held/$*/macro_power.txt
+
 # CI: each step runs even when an earlier one failed, and its result is a line of ci.txt
-CI_STEPS := model fourstate bench eco-config fix-bench place early floorplan
+CI_STEPS := model fourstate bench premise macro-power-bad-inputs eco-config fix-bench place early floorplan
 ci:
 	@mkdir -p $(BUILD); : > $(BUILD)/ci.txt
 	@for step in $(CI_STEPS); do \
@@ -284,6 +326,13 @@ ci:
 	@! grep -q failed $(BUILD)/ci.txt
 
 ci-model: model
+
+# The premise checks on the bench that ci-bench built, and the macro power check on its own test case
+ci-premise:
+	tests/bench/premise.sh build/signoff_bench/bench/obj/bench
+
+ci-macro-power-bad-inputs:
+	tests/power/bad_inputs.sh
 ci-fourstate: fourstate
 ci-bench: bench
 ci-place: place

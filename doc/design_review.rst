@@ -482,6 +482,76 @@ to R29).
      - the clean release build, whose released layouts equal the SHA-256 of
        release 1.2, and the other-spare case of ``tests/fix/bad_inputs.sh``
 
+Power workload and SRAM access power (release 1.4)
+--------------------------------------------------
+
+Release 1.4 measures power on a window of whole lines in which the knot
+table streams in, and counts the SRAMs' access energy from the workload's
+accesses. The cases below are ways in which the power figures could mislead
+(rows R30 to R34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R30
+     - serious
+     - The window of release 1.3 ran 17 lines and 19 clocks with a front
+       porch, so DE was high on 88.5% of its edges instead of 94.1%, and no
+       row was refilled in it. A new window of whole lines changes power
+       through the DE share as well as through the refill.
+     - The window runs from the prefetch of line 16 to that of line 32, 16
+       whole lines with rows 5 and 6 streaming in. A run of its own with the
+       stream held off measures lines 16 to 23 without a refill.
+     - the ``workload`` run (``pixels_per_clock``, 16 x 1280 output pairs in
+       the window), the held-stream power runs (``make power-held``)
+   * - R31
+     - serious
+     - The power tool prices each SRAM's access energy, which sits on
+       ``A_CLK`` under ``when`` states of ``A_MEN``, ``A_WEN`` and ``A_REN``,
+       from those pins' duties taken as independent, so a read is counted
+       at about the square of the read duty. The release 1.3 figures were
+       about 4.1 mW low, more than the headroom under the power goals.
+     - Every sign-off of release 1.4 has a project check that computes each
+       macro's power from the workload's reads and writes and the Liberty's
+       energies, checks the counts against the netlist's activity, and holds
+       the corrected total to the power goal.
+     - ``scripts/macro_power.py`` as own steps of ``make signoff``, the
+       comparison on run rel13 in the run record "Power on a streaming
+       window", ``tests/power/bad_inputs.sh``
+   * - R32
+     - moderate
+     - A premise check of the window that fails only on a stream which the
+       old checks (rows valid at each prefetch, ``refill_late``) already
+       catch proves nothing of its own.
+     - The premise checks are shown failing on a stream that passes every
+       other check of the testbench: the last refilled row one word short,
+       in a frame whose last active line is the window's last.
+     - ``tests/bench/premise.sh``, in CI and in ``make signoff``
+   * - R33
+     - moderate
+     - A ``patience`` tuned for the longer workload changes the released
+       sign-off configurations, which the released-inputs check holds, and
+       also scales the DRC's time-out.
+     - ``patience`` stays 3 in all four configurations, and the gate-level
+       runs' times are measured against the tool's time-outs.
+     - ``scripts/released_inputs.sh``, the run record "Power on a streaming
+       window" (run times)
+   * - R34
+     - moderate
+     - The 125 MHz revisions measured on the base panel's 1360-clock lines
+       run their lines 3.5% faster than their panel does, which overstates
+       their power per line.
+     - Their workload uses the second panel's line of 1408 clocks at
+       8.0 ns, which keeps the line rate, chosen from the clock period.
+     - the ``workload`` run at 8.0 ns (``workload_line_clocks`` 1408,
+       ``workload_clocks`` 22,528)
+
 Surviving mutants
 -----------------
 

@@ -318,6 +318,8 @@ def main():
     parser.add_argument("--config", required=True, help="that configuration (signoff/NAME.toml)")
     parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
     parser.add_argument("--key", help="row key in the pending file (default macro_power_NAME)")
+    parser.add_argument("--report", action="store_true",
+                        help="figures only, with no verdict on the goal (runs beside the sign-off)")
     args = parser.parse_args()
 
     goal, configuration = read_goal(args.config)
@@ -441,6 +443,9 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         return 1
+    if args.report:
+        print(f"REPORT corrected total {corrected:.3f} mW against the goal of {goal:.3f} mW, not judged")
+        return 0
     over = corrected > goal
     if over and key in pending:
         print(f"OPEN {key}: corrected total {corrected:.3f} mW over the goal of {goal:.3f} mW")
