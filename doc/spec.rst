@@ -463,6 +463,66 @@ against the sign-off's 0.5 ns. Clock power on the workload is held to
 power to 73.0 and 75.6 mW, as goals of each revision's sign-off
 configuration.
 
+Power workload
+--------------
+
+Power is signed off at the typical corner on a window of the testbench's
+``workload`` run that stands for the middle of a frame: whole lines of the
+revision's panel, DE high for 1280 clocks in each, and the knot table
+streaming in as it does in every refill interval.
+
+The nominal knot stream is that of the chip's flash loader, which reads the
+table from a quad SPI flash clocked at half the pixel clock. A 48-bit word
+then takes 12 flash clocks, or 24 pixel clocks. The loader offers each word as
+soon as it has it and holds it until the block takes it, so a row arrives as
+one burst of 321 words, one every 24 clocks, once its bank is free. That is
+30 MB/s at 120.75 MHz, 1.41 times the least that the table needs (321 words in
+every 8 lines, one word per 33.9 clocks), and a row takes about 7,700 clocks,
+the first six lines of its interval. A loader may be faster or burstier. The
+workload uses this one because it is the flash's own rate.
+
+The workload's frame has two lines of vertical blanking, 32 active lines and
+one line of front porch. Rows 0 to 4 load at one word a clock in the
+blanking. The window runs from the HSYNC leading edge that starts the
+prefetch of line 16 to the one that starts the prefetch of line 32, each
+taken half a clock before the edge at which the block samples it, so it spans
+16 whole lines and two refill intervals. Row 5 streams in from the prefetch of
+line 16 and row 6 from that of line 24, both at the nominal rate, while four
+banks are read on every line. Every interval of a frame from line 16 to
+line 1423 looks the same. The window leaves out the vertical blanking, the
+loading of the table's first rows and configuration writes over APB.
+
+The window checks its own premise. The run fails unless the knot words
+accepted in it number exactly 321 times the rows refilled in it, and unless
+every such row is complete at the prefetch that first needs it (that of line
+``8 * max(r - 2, 0)`` for row ``r``).
+
+=============  ==========  =================  ======================  ==============
+revision       ``clk``     line               window                  refilled rows
+=============  ==========  =================  ======================  ==============
+base           8.2815 ns   1360 clocks        21,760 clocks, 180 us   5 and 6
+125 MHz        8.0 ns      1408 clocks        22,528 clocks, 180 us   5 and 6
+=============  ==========  =================  ======================  ==============
+
+The 125 MHz revisions serve a second panel whose longer horizontal blanking
+keeps the line rate (1360 x 125 / 120.75 = 1407.9 clocks), so their workload
+runs 1408-clock lines. With ``+stream_held`` the testbench loads no row after
+row 4 and the window ends at the prefetch of line 24, the last one that finds
+its rows without a refill, which gives the power of the same lines without
+the stream.
+
+The power tool prices each SRAM's access energy, which the macro's Liberty
+puts on ``A_CLK`` under ``when`` states of ``A_MEN``, ``A_WEN`` and ``A_REN``,
+from those pins' duties taken as independent. A read is then counted at about
+the square of the read duty instead of the duty (``A_MEN`` is
+``rd_en || write_now`` and ``A_REN`` is ``rd_en``). The project's macro power
+check computes each macro's power from the workload's reads and writes in the
+window and the Liberty's energies per access, and gives a corrected total:
+the sign-off's total less its macro power plus the computed one. The power
+goals hold for both totals, the sign-off's in its ``goals`` check and the
+corrected one in the project's check, and the corrected total is the one for
+the chip's power budget.
+
 RTL freeze
 ----------
 

@@ -1,6 +1,6 @@
 # Benson-DMI demura interpolator
 
-The demura interpolator corrects the mura of a QHD LCD panel inside the monitor's timing controller. It takes two 30-bit RGB pixels a clock with DE, HSYNC and VSYNC, interpolates a correction from a 321 x 181 knot grid of signed 8-bit offsets (five gray planes, bicubic Catmull-Rom in space and linear between planes), adds and clips it, and returns the pair exactly 10 clocks later. The knot table streams in every frame and is held in five row banks of SRAM (ten IHP SG13G2 macros). The block is one flat level, `demura`, in IHP SG13G2. It is delivered in two revisions in the same outline: the base at 120.75 MHz, and a revision at 125 MHz made from the base's routed database by a cell-only timing ECO. Release 1.3 fixes both on the metal and via layers alone, so that a line whose knot rows are not all valid passes unchanged, which gives four mask revisions: each revision as released in 1.2 and as fixed in 1.3.
+The demura interpolator corrects the mura of a QHD LCD panel inside the monitor's timing controller. It takes two 30-bit RGB pixels a clock with DE, HSYNC and VSYNC, interpolates a correction from a 321 x 181 knot grid of signed 8-bit offsets (five gray planes, bicubic Catmull-Rom in space and linear between planes), adds and clips it, and returns the pair exactly 10 clocks later. The knot table streams in every frame and is held in five row banks of SRAM (ten IHP SG13G2 macros). The block is one flat level, `demura`, in IHP SG13G2. It is delivered in two revisions in the same outline: the base at 120.75 MHz, and a revision at 125 MHz made from the base's routed database by a cell-only timing ECO. Release 1.3 fixes both on the metal and via layers alone, so that a line whose knot rows are not all valid passes unchanged, which gives four mask revisions: each revision as released in 1.2 and as fixed in 1.3. Release 1.4 changes no layout. It measures power on a new workload window of whole lines in which the knot table streams in, and counts the SRAMs' access power from their accesses.
 
 ![Routed layout of the base revision](doc/images/layout_1.2.png)
 
@@ -23,6 +23,17 @@ Each revision is delivered as its GDS and the views that `make handoff-all` writ
 The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, OAI21, XNOR2, MUX2 and a scan flip-flop, 750 cells and 300 tie cells) for metal-only changes, listed with their places in the finish stage's `reports/spare_cells_final.txt` (the specification's section "Spare cells") and drawn in `doc/images/spare_cells_1.2.svg` (run r12, `scripts/spare_map.py`: modules red with a 130 um circle, flip-flops and clock gates grey, macros yellow).
 
 ## Targets and results
+
+**Release 1.4** is **not signed off**: each revision misses its total power goal on the new window, by the sign-off's total or by the corrected one. The four layouts are those of release 1.3, checked byte for byte (`eco/fix/released.sha256`, `signoff/fixed_layouts.sha256`), and every other target of release 1.3 stands. Power is now taken on a window of 16 whole lines, from the prefetch of line 16 to that of line 32, in which rows 5 and 6 of the knot table stream in at the nominal rate of the chip's flash loader (one word every 24 clocks), with DE high on 1280 clocks of each line (the specification's section "Power workload"). The 125 MHz revisions run their panel's 1408-clock lines. The power tool counts each SRAM's access energy from independent pin duties, at about the square of the read duty, so the project's check `scripts/macro_power.py` computes the macros' power from the workload's reads and writes and gives a corrected total, which the goals must hold as well. Figures of the record run rec14 (`runs/power-1.4.rst`), typical corner:
+
+| revision | 1.3, old window (rel13) | stream held off (ph14) | new window (rec14) | SRAMs, sign-off / computed | corrected total | goal, total / clock |
+|---|---|---|---|---|---|---|
+| base | 70.73 mW, clock 15.94 | 74.79 mW, clock 16.52 | 74.80 mW, clock 16.52 | 1.56 / 6.76 mW | 79.99 mW | 73.0 / 17.4 mW |
+| base, fixed | 70.73 mW, clock 15.94 | 74.79 mW, clock 16.52 | 74.80 mW, clock 16.52 | 1.56 / 6.76 mW | 79.99 mW | 73.0 / 17.4 mW |
+| 125 MHz | 73.20 mW, clock 16.50 | 75.30 mW, clock 16.75 | 75.31 mW, clock 16.75 | 1.52 / 6.76 mW | 80.55 mW | 75.6 / 18.0 mW |
+| 125 MHz, fixed | 73.20 mW, clock 16.50 | 75.30 mW, clock 16.75 | 75.31 mW, clock 16.75 | 1.52 / 6.76 mW | 80.55 mW | 75.6 / 18.0 mW |
+
+The held-off run measures lines 16 to 23, the part of the window that needs no refill. The DE share accounts for nearly all of the rise from release 1.3 (88.5% of the old window's clocks against 94.1%, and 90.9% on the 125 MHz panel), and the stream adds 0.01 mW as the sign-off counts it and 0.38 mW in the corrected total, mostly the SRAM writes. The goals are judged on both totals: the sign-off's `goals` check holds its own total, and the project's check holds the corrected one, which is the better estimate of the block's power and the one for the chip's budget. Clock power stays within its goals. Where the power goes, by unit and by kind, and the clock-gating candidates on the new window are in `runs/power-1.4.rst`.
 
 **Release 1.3** is commit 991af1d. It adds the two fixed revisions. In each, the valid flag of the correction gains the term `!line_missing` (`eco/fix/dm_timing.patch`), wired on one spare mux of the released masks with only Metal1 to Metal5 and Via1 to Via4 changed (the specification's section "Metal-only changes", run record `runs/fix-1.3.rst`). The released revisions are those of release 1.2 (commit 214888c, `runs/release-1.2.rst`), rebuilt byte for byte, and the fix stage starts only from databases and GDS with their SHA-256 (`eco/fix/released.sha256`). All figures come from run rel13, one clean `make signoff SIGNOFF_FLAGS=--release` of commit 991af1d from an empty build folder (`runs/release-1.3.rst`), which gave SIGNOFF PASS for all four configurations, power goals and faults included, passed the project's own checks on all four layouts and wrote every hand-off view; its layouts equal those of runs rel12 (released) and fx1 (fixed), whose sign-off run r13 recorded the fixed revisions' figures. Every target of release 1.2 stands. Releases 1.0 (d15f723), 1.1 (f1bbfad) and 1.2 (214888c) stay buildable from their own commits. Commits after 991af1d change documents and run records only.
 
@@ -62,6 +73,8 @@ The added cell is an antenna diode that the round's detailed route needed. Fille
 
 ## What is closed and what is open
 
+Release 1.4 is **not signed off**. Its power goals stand in `signoff/pending` with their figures: `demura:goals:power_mw` and `demura_fix:goals:power_mw` (74.80 mW against 73.0 mW), and `macro_power_demura`, `macro_power_demura_fix` (corrected 79.99 mW against 73.0 mW), `macro_power_demura_eco` and `macro_power_demura_eco_fix` (corrected 80.55 mW against 75.6 mW). Everything else of release 1.3 is closed on the same layouts. The next job recovers power with clock gates in the RTL, from the candidates in `runs/power-1.4.rst`.
+
 The RTL and the outline are frozen; the fixed revisions' RTL is the patch in `eco/fix/`. Release 1.3 (commit 991af1d) is **signed off**: run rel13 gave, from an empty build folder with one `make signoff SIGNOFF_FLAGS=--release`,
 
     SIGNOFF PASS demura: 31 passed; not applicable: frozen, levels, faults
@@ -82,7 +95,9 @@ Open, each with its reason:
 - The abstract was read back but not placed or routed in a top.
 - Under `--release` the sign-off's DRC ran without the kit's extra rules (a release of over 10,000 cells). Run r12 ran them on the same layouts and passed. Density was not checked in any run, and the GDS has no metal fill: that is the chip's.
 - Three mutants survive (17, 96, 104). Each is proved redundant by `tests/formal/run.sh` (doc/design_review.rst).
-- Finer clock gating: 65 register groups on the free-running `clk` load on at most 5% of the workload's edges and take 6.1 mW (run r11's power report, `scripts/gating_candidates.py`); gating them needs an RTL change, which the freeze leaves to a later release.
+- Finer clock gating: 65 register groups on the free-running `clk` load on at most 5% of the workload's edges and take 6.1 mW (run r11's power report, `scripts/gating_candidates.py`); gating them needs an RTL change, which the freeze leaves to a later release. The candidates on the new window are in `runs/power-1.4.rst`.
+- Power figures rest on the typical-corner Liberty of the cells and SRAMs, and the corrected total also on the SRAM energies per access, so they are estimates. The window leaves out the vertical blanking, the loading of the table's first rows and APB writes, and its stream is the nominal one, not the fastest or burstiest that a loader may send.
+- The workload's two premise checks fail together on the short stream of `tests/bench/premise.sh`. No stream was found at this window on which one fails alone while every older check passes: the only refilled row whose deadline is not inside the window is the last, and its deadline is the window's end.
 - One spare mux (`spare_r3c01_mux`) is in use; 749 spare cells remain. The farthest register lies 138 um from a module in a straight line (193 um along x and y), a little over the 130 um aimed at.
 - The fixed revisions' testbench reaches three missing rows only in mid-frame, never at the bottom edge with row 180 in three window slots, and with `enable` 0 only lines with all four rows missing occur. It counts a valid line as corrected when at least one pair changed, which a table of zero offsets would not show. Three released tests (`apb_reset`, `clk_reset`, `commit_no_vsync`) had to load more rows in the fixed testbench, because their lines would otherwise pass unchanged under the new rule (`runs/fix-1.3.rst`).
 - The workload has no line with a missing row, so the power figures do not show the stopped array clocks of such lines.
@@ -120,6 +135,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - the flow through placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed database,
 - `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets,
-- the model's unit tests and the four-state reset simulation.
+- the model's unit tests and the four-state reset simulation,
+- `tests/bench/premise.sh` on the bench that the first step built (the workload's premise checks must fail on a short stream, with their own messages), and `tests/power/bad_inputs.sh` (the SRAM power check must fail on eight damaged inputs).
 
-`make signoff` rebuilds the base to GDS (with the post-route repair on the sign-off's extraction in its finish stage), runs the base's sign-off while the ECO rounds (`make eco`) and the metal-only fix of both revisions (`make fix`) run, then the sign-off command on the other three revisions side by side, then the project's own checks on all four final layouts (scan shift through every chain, four-state reset simulation of both RTLs, floorplan and utilization check, the ECO's extraction against the sign-off's, the fix stage's checks on bad inputs, and that every input of a released stage equals release 1.2's), and writes the hand-off views of all four revisions (`make handoff-all`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make fix` (the fixed revisions in `build/demura_fix` and `build/demura_eco_fix`, from the released final databases), `make bench`, `make early`, `make scan`, `make handoff`, `make clock-power` (an estimate of the workload power of one stage's database, from a sign-off run's activity, for ranking clock trees before routing), `make rc-fit` (fits the flow's wire RC to a sign-off run's extraction of a routed database and rewrites `flow/rc_fitted.tcl`) and `make rc-correlation` (the estimates against a sign-off run's extraction and slack on a routed database). The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
+`make signoff` rebuilds the base to GDS (with the post-route repair on the sign-off's extraction in its finish stage), runs the base's sign-off while the ECO rounds (`make eco`) and the metal-only fix of both revisions (`make fix`) run, then the sign-off command on the other three revisions side by side, then the project's own checks on all four final layouts (scan shift through every chain, four-state reset simulation of both RTLs, floorplan and utilization check, the ECO's extraction against the sign-off's, the fix stage's checks on bad inputs, that every input of a released stage equals release 1.2's, that the fixed layouts equal release 1.3's, the premise checks on both benches, and the SRAM power check on all four sign-offs with its bad inputs), and writes the hand-off views of all four revisions (`make handoff-all`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make fix` (the fixed revisions in `build/demura_fix` and `build/demura_eco_fix`, from the released final databases), `make bench`, `make early`, `make scan`, `make handoff`, `make clock-power` (an estimate of the workload power of one stage's database, from a sign-off run's activity, for ranking clock trees before routing), `make rc-fit` (fits the flow's wire RC to a sign-off run's extraction of a routed database and rewrites `flow/rc_fitted.tcl`) and `make rc-correlation` (the estimates against a sign-off run's extraction and slack on a routed database) and `make power-held` (each revision's power with the knot stream held off, a sign-off power run of its own in `build/power_held/`). The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
