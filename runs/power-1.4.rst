@@ -185,7 +185,58 @@ clock trees.
 Clock-gating candidates
 -----------------------
 
-GATING_SECTION
+``scripts/gating_candidates.py`` (with ``scripts/gating_loads.py``) finds
+each register of the free-running ``clk`` in the RTL, reads its load
+condition from its ``always_ff``, and counts the edges at which that
+condition holds in the window of the ``workload`` run on the RTL (a probe
+bound into the RTL for the count, the bench unchanged). Power is each
+flip-flop's from rec14's report of the fixed base. The saving of a gate on
+the load condition is estimated as the flip-flops' internal power times the
+share of edges without a load, less the power of an ``sg13g2_lgcp_1`` at that
+clock (0.0155 pJ on its clock pin a cycle, typical corner). That leaves out
+the clock net's own switching, the tree that each gate needs and the slow and
+fast corners, so the savings are estimates.
+
+Of 5,398 flip-flops, 1,848 sit on the free-running ``clk``: 833 in 35 groups
+with a load enable in the RTL (4.37 mW), 940 in 35 groups that load on every
+edge (6.12 mW) and the 75 spares (0.42 mW). Gates on today's enables would
+save 3.65 mW in all. The largest (mW, typical corner, rec14):
+
+=================================  =========================================================================================================  ====  =========  =====  ======
+group                              load enable                                                                                                bits  load duty  power  saving
+=================================  =========================================================================================================  ====  =========  =====  ======
+``gen_bank[*].u_bank.hold_data``   ``!hold_valid && (wr_en && rd_en)`` (dm_bank.sv:33,37)                                                     240   0.0000     1.276  1.267 
+``u_cfg_cdc.shadow``               ``frame_start && load_pending`` (dm_cfg_cdc.sv:139)                                                        116   0.0000     0.615  0.613 
+``u_cfg_cdc.holding``              ``commit_keep`` (dm_cfg_cdc.sv:120)                                                                        116   0.0000     0.611  0.609 
+``u_cfg_cdc.staging``              ``commit_copy`` (dm_cfg_cdc.sv:112)                                                                        116   0.0000     0.605  0.603 
+``gen_bank[*].u_bank.hold_addr``   ``!hold_valid && (wr_en && rd_en)`` (dm_bank.sv:33,37)                                                     45    0.0000     0.253  0.244 
+``u_interp.u_timing.row_select``   ``hsync_start`` (dm_timing.sv:139)                                                                         20    0.0007     0.105  0.103 
+``u_interp.u_timing.interval``     ``hsync_start || frame_start`` (dm_timing.sv:139,146)                                                      8     0.0007     0.043  0.041 
+``u_interp.u_vstage.next_column``  ``line_start || (issue && next_column != 9'(LAST_COLUMN) && !repeat_first)`` (dm_vstage.sv:83,99,101,103)  9     0.2360     0.044  0.030 
+``u_interp.u_vstage.rd_addr``      ``issue && !line_start`` (dm_vstage.sv:83,99)                                                              9     0.2390     0.044  0.030 
+=================================  =========================================================================================================  ====  =========  =====  ======
+
+Fourteen groups load in no edge of the window. The banks' ``hold_data``,
+``hold_addr`` and ``hold_valid`` wait for a write that meets a read of the
+same bank, and the bank being filled is not read, so they load in no legal
+frame. In all twelve bench runs they loaded only in the ``knot_first`` frames
+with a marked word inside a loading table, which refills banks that the
+current line reads. The configuration crossing's ``staging``, ``holding`` and
+``shadow`` (116 bits each) load only on a commit or at a frame start that
+follows one. Note that one gate driving 116 flip-flops exceeds the 0.3 pF of
+``sg13g2_lgcp_1``'s table, so such a register needs a larger gate or a
+buffer.
+
+Groups without a load enable today: the gray stage's ``pixel_delay``
+(480 bits, 3.51 mW), which carries pixels through blanking and is no
+candidate, and the banks' ``rd_data`` (200 bits, 0.95 mW), which loads on
+every edge. A gate on ``rd_en`` delayed by one clock would save about
+0.8 mW at this window's read duties. The loader's write queue (``head_*``
+and ``tail_*``, 0.64 mW) has enables (``pop || !head_valid``) that are true on
+every edge here, so a gate pays only if the push joins the enable. The
+``apb_pclk`` domain was not analysed, and 18 flip-flops of the gray stage's
+gated clocks could not be traced to an RTL register. On release 1.3's window
+the same groups save 3.65 mW (run record "Clock-gating candidates on ``clk``, run rel13"), since only five load duties differ.
 
 Gate-level run times
 --------------------

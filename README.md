@@ -95,7 +95,7 @@ Open, each with its reason:
 - The abstract was read back but not placed or routed in a top.
 - Under `--release` the sign-off's DRC ran without the kit's extra rules (a release of over 10,000 cells). Run r12 ran them on the same layouts and passed. Density was not checked in any run, and the GDS has no metal fill: that is the chip's.
 - Three mutants survive (17, 96, 104). Each is proved redundant by `tests/formal/run.sh` (doc/design_review.rst).
-- Finer clock gating: 65 register groups on the free-running `clk` load on at most 5% of the workload's edges and take 6.1 mW (run r11's power report, `scripts/gating_candidates.py`); gating them needs an RTL change, which the freeze leaves to a later release. The candidates on the new window are in `runs/power-1.4.rst`.
+- Finer clock gating: on the new window, 833 flip-flops on the free-running `clk` in 35 groups with a load enable in the RTL take 4.37 mW, and gates on those enables would save about 3.65 mW (typical corner, an estimate; `scripts/gating_candidates.py` with `scripts/gating_loads.py`, which count each group's loads in the RTL run of the workload). Fourteen groups never load in the window, among them the banks' `hold_data` and `hold_addr` and the configuration crossing's three 116-bit copies, and the banks' `rd_data` (0.95 mW) has no load enable today (`runs/power-1.4.rst`). Gating needs an RTL change, which is the next release's.
 - Power figures rest on the typical-corner Liberty of the cells and SRAMs, and the corrected total also on the SRAM energies per access, so they are estimates. The window leaves out the vertical blanking, the loading of the table's first rows and APB writes, and its stream is the nominal one, not the fastest or burstiest that a loader may send.
 - The workload's two premise checks fail together on the short stream of `tests/bench/premise.sh`. No stream was found at this window on which one fails alone while every older check passes: the only refilled row whose deadline is not inside the window is the last, and its deadline is the window's end.
 - One spare mux (`spare_r3c01_mux`) is in use; 749 spare cells remain. The farthest register lies 138 um from a module in a straight line (193 um along x and y), a little over the 130 um aimed at.
