@@ -241,7 +241,35 @@ the same groups save 3.65 mW (run record "Clock-gating candidates on ``clk``, ru
 Gate-level run times
 --------------------
 
-GATESIM_SECTION
+The longer workload frame (35 lines against 19, 94,589 clocks for the whole
+run against about 72,800) makes every run of ``+test=workload`` longer.
+Measured in the clean run rel14 and in release 1.3's run rel13, base
+revision, seconds of wall time (the machine shared with other runs in both):
+
+======================================  =============  =============  ===========
+run                                     rel13          rel14          time-out
+======================================  =============  =============  ===========
+RTL bench, all twelve runs              12.4           15.3           40 (budget)
+workload, final netlist, four starts    16.4 to 26.4   24.6 to 32.2   3,600
+workload, synthesis netlist             5.0 to 7.9     6.2 to 9.3     3,600
+all gate-level runs, final netlist      401            439
+all gate-level runs, synthesis netlist  132            137
+power's workload run (activity)         35.2           52.5           7,200
+======================================  =============  =============  ===========
+
+The RTL figures are from runs rel13 and the bench run of release 1.4's
+testbench (``signoff run --only lock,design,bench,coverage,mutants``), the
+budget being the bench's own 40 seconds for all runs together. The tool
+times out a gate-level run after 20 minutes and the power's workload run
+after 40, each tripled by ``patience = 3``. The longest run stays under 1% of
+its time-out, so ``patience`` stays 3 in all four configurations, as the
+released configurations (which the released-inputs check holds) need.
+
+The testbench's other checks ran again on the changed workload: coverage
+99.67% of lines and 99.23% of branches, mutants 96.7% (29 of 30) and 90%
+of the control draw, the same as in run rel13, with the same three survivors
+(17, 96, 104), each still proved redundant by ``tests/formal/run.sh`` in the
+release run.
 
 What failed on the way
 ----------------------

@@ -24,7 +24,7 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
-**Release 1.4** is **not signed off**: each revision misses its total power goal on the new window, by the sign-off's total or by the corrected one. The four layouts are those of release 1.3, checked byte for byte (`eco/fix/released.sha256`, `signoff/fixed_layouts.sha256`), and every other target of release 1.3 stands. Power is now taken on a window of 16 whole lines, from the prefetch of line 16 to that of line 32, in which rows 5 and 6 of the knot table stream in at the nominal rate of the chip's flash loader (one word every 24 clocks), with DE high on 1280 clocks of each line (the specification's section "Power workload"). The 125 MHz revisions run their panel's 1408-clock lines. The power tool counts each SRAM's access energy from independent pin duties, at about the square of the read duty, so the project's check `scripts/macro_power.py` computes the macros' power from the workload's reads and writes and gives a corrected total, which the goals must hold as well. Figures of the record run rec14 (`runs/power-1.4.rst`), typical corner:
+**Release 1.4** is commit eb993cb and is **not signed off**: each revision misses its total power goal on the new window, the base revisions by the sign-off's total and by the corrected one, the 125 MHz revisions by the corrected one. Run rel14, one clean `make signoff` of eb993cb from an empty build folder without `--release` (`runs/release-1.4.rst`), gave SIGNOFF OPEN for the base and the fixed base (open: the power goal) and SIGNOFF PASS for both 125 MHz revisions, passed every own check with the SRAM power check open on all four, and wrote every hand-off view. The four layouts are those of release 1.3, checked byte for byte (`eco/fix/released.sha256`, `signoff/fixed_layouts.sha256`), and every other target of release 1.3 stands. Power is now taken on a window of 16 whole lines, from the prefetch of line 16 to that of line 32, in which rows 5 and 6 of the knot table stream in at the nominal rate of the chip's flash loader (one word every 24 clocks), with DE high on 1280 clocks of each line (the specification's section "Power workload"). The 125 MHz revisions run their panel's 1408-clock lines. The power tool counts each SRAM's access energy from independent pin duties, at about the square of the read duty, so the project's check `scripts/macro_power.py` computes the macros' power from the workload's reads and writes and gives a corrected total, which the goals must hold as well. Figures of the record run rec14 (`runs/power-1.4.rst`), which run rel14 reproduced to the last digit, typical corner:
 
 | revision | 1.3, old window (rel13) | stream held off (ph14) | new window (rec14) | SRAMs, sign-off / computed | corrected total | goal, total / clock |
 |---|---|---|---|---|---|---|
@@ -73,7 +73,14 @@ The added cell is an antenna diode that the round's detailed route needed. Fille
 
 ## What is closed and what is open
 
-Release 1.4 is **not signed off**. Its power goals stand in `signoff/pending` with their figures: `demura:goals:power_mw` and `demura_fix:goals:power_mw` (74.80 mW against 73.0 mW), and `macro_power_demura`, `macro_power_demura_fix` (corrected 79.99 mW against 73.0 mW), `macro_power_demura_eco` and `macro_power_demura_eco_fix` (corrected 80.55 mW against 75.6 mW). Everything else of release 1.3 is closed on the same layouts. The next job recovers power with clock gates in the RTL, from the candidates in `runs/power-1.4.rst`.
+Release 1.4 (commit eb993cb) is **not signed off**. Run rel14 gave, from an empty build folder with one `make signoff`,
+
+    SIGNOFF OPEN demura (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+    SIGNOFF PASS demura_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF OPEN demura_fix (not signed off): 32 passed; open: goals; not applicable: levels
+    SIGNOFF PASS demura_eco_fix: 33 passed; not applicable: levels
+
+with every own check passing on the four layouts (which equal release 1.3's byte for byte) and the SRAM power check open on all four. Commits after eb993cb change documents, run records and the clock-gating analysis (`scripts/gating_candidates.py`, `scripts/gating_loads.py` and their test `tests/gating/bad_inputs.sh`), which neither `make signoff` nor CI runs. Its power goals stand in `signoff/pending` with their figures: `demura:goals:power_mw` and `demura_fix:goals:power_mw` (74.80 mW against 73.0 mW), and `macro_power_demura`, `macro_power_demura_fix` (corrected 79.99 mW against 73.0 mW), `macro_power_demura_eco` and `macro_power_demura_eco_fix` (corrected 80.55 mW against 75.6 mW). Everything else of release 1.3 is closed on the same layouts. The next job recovers power with clock gates in the RTL, from the candidates in `runs/power-1.4.rst`.
 
 The RTL and the outline are frozen; the fixed revisions' RTL is the patch in `eco/fix/`. Release 1.3 (commit 991af1d) is **signed off**: run rel13 gave, from an empty build folder with one `make signoff SIGNOFF_FLAGS=--release`,
 
