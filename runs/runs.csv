@@ -38,3 +38,5 @@ rel13,"same run, fixed base: SIGNOFF PASS demura_fix (33 passed, faults 2 of 2);
 rel13,"same run, fixed 125 MHz revision: SIGNOFF PASS demura_eco_fix (33 passed, faults 2 of 2); all own checks and hand-off views of the four revisions",2370.72 x 1186.92,8.0,+0.103,0,+0.020,none (4 nets),0,909432,54.5,,release-1.3.rst
 rec14,"signoff --record --only bench,power of all four configurations on the new workload window (16 whole lines, rows 5 and 6 streaming): base and fixed base 74.80 mW (clock 16.52), 125 MHz and fixed 75.31 mW (clock 16.75); SRAMs computed from accesses 6.76 mW against 1.56 (base) and 1.52 (125 MHz) reported; corrected totals 79.99 and 80.55 mW",2370.72 x 1186.92,8.2815,,,,,,,,,power-1.4.rst
 ph14,"signoff --only power of all four configurations with +stream_held (lines 16 to 23, no refill): 74.79 mW (clock 16.52) base, 75.30 mW (clock 16.75) at 125 MHz; corrected 79.61 and 80.18 mW",2370.72 x 1186.92,8.2815,,,,,,,,,power-1.4.rst
+rel14,"release 1.4: clean make signoff of eb993cb (no --release, goals open): SIGNOFF OPEN demura (30 passed; open: goals, 74.80 mW against 73.0), layouts byte for byte rel13",2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,11,release-1.4.rst
+rel14,"same run, fixed base: SIGNOFF OPEN demura_fix (32 passed; open: goals); 125 MHz: SIGNOFF PASS demura_eco (32) and demura_eco_fix (33) at 75.31 mW; SRAM power check open on all four (corrected 79.99 and 80.55 mW); every own check and hand-off view",2370.72 x 1186.92,8.0,+0.102,0,+0.020,none,0,909432,54.5,,release-1.4.rst
