@@ -27,7 +27,7 @@ endef
 
 .PHONY: all synth breakdown place early bench scan handoff model fourstate formal signoff-formal signoff signoff-signoff signoff-eco-signoff \
   signoff-scan signoff-eco-scan signoff-fourstate signoff-floorplan signoff-eco-floorplan signoff-endpoints signoff-parasitics \
-  ci ci-model ci-fourstate ci-bench ci-eco-config ci-fix-bench ci-place ci-early ci-floorplan clean FORCE
+  ci ci-model ci-fourstate ci-bench ci-eco-config ci-place ci-early ci-floorplan clean FORCE
 all: place
 
 # Synthesis
@@ -59,9 +59,6 @@ place: $(BUILD)/4_place.odb
 
 # Timing ECO to 8.0 ns on the base's final database
 include eco/eco.mk
-
-# Metal-only fix on the spare cells of both revisions
-include eco/fix/fix.mk
 
 # Wire RC fitted to the sign-off's extraction
 include flow/rc.mk
@@ -144,12 +141,12 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
 	@for log in $(HANDOFF_LOGS)/check_*.log; do echo "$$(basename $$log .log): $$(tail -n 1 $$log)"; done
 	@echo "hand-off views of $(HANDOFF_ODB) at $(HANDOFF_PERIOD) ns in $(HANDOFF_DIR)"
 
-# Both released revisions, each in its own build folder; handoff-all adds both fixed revisions, side by side
-.PHONY: handoff-both handoff-all handoff-base handoff-eco handoff-fix handoff-eco-fix
+# Both revisions, each in its own build folder
+.PHONY: handoff-both handoff-all handoff-base handoff-eco
 handoff-both: handoff-base
 	$(MAKE) --no-print-directory handoff-eco
 
-handoff-all: handoff-base handoff-eco handoff-fix handoff-eco-fix
+handoff-all: handoff-base handoff-eco
 
 handoff-base: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory handoff
@@ -157,14 +154,6 @@ handoff-base: $(BUILD)/final.gds
 handoff-eco: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_BUILD)/final.odb HANDOFF_GDS=$(ECO_BUILD)/final.gds \
 	  HANDOFF_PERIOD=8.0 HANDOFF_DIR=$(ECO_BUILD)/handoff
-
-handoff-fix: $(FIX_BUILD)/final.gds
-	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(FIX_BUILD)/final.odb HANDOFF_GDS=$(FIX_BUILD)/final.gds \
-	  HANDOFF_PERIOD=8.2815 HANDOFF_DIR=$(FIX_BUILD)/handoff
-
-handoff-eco-fix: $(ECO_FIX_BUILD)/final.gds
-	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_FIX_BUILD)/final.odb HANDOFF_GDS=$(ECO_FIX_BUILD)/final.gds \
-	  HANDOFF_PERIOD=8.0 HANDOFF_DIR=$(ECO_FIX_BUILD)/handoff
 
 # Project checks beside the sign-off command
 model:
@@ -177,21 +166,20 @@ fourstate:
 formal:
 	tests/formal/run.sh
 
-# Whole sign-off of the four revisions: the base to GDS, then its sign-off beside the ECO rounds and both
-# metal-only fixes, the sign-off command on the other three side by side, the project's own checks on every
-# final layout, and the hand-off views once everything has passed. Each step runs even when an earlier one
-# failed, its result is a line of signoff.txt, and any failure fails the target.
+# Whole sign-off of both revisions: the base to GDS, then its sign-off beside the ECO rounds, the sign-off
+# command on the 125 MHz revision, the project's own checks on both final layouts, and the hand-off views once
+# everything has passed. Each step runs even when an earlier one failed, its result is a line of signoff.txt,
+# and any failure fails the target.
 SIGNOFF_JOBS := 5
-OWN_STEPS := scan eco-scan fix-scan eco-fix-scan fourstate fix-fourstate formal fix-formal floorplan eco-floorplan fix-floorplan \
-  eco-fix-floorplan endpoints parasitics fix-bad-inputs released-inputs fixed-layouts premise fix-premise \
-  macro-power eco-macro-power fix-macro-power eco-fix-macro-power macro-power-bad-inputs
+OWN_STEPS := scan eco-scan fourstate formal floorplan eco-floorplan endpoints parasitics premise \
+  macro-power eco-macro-power macro-power-bad-inputs
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
 signoff: $(BUILD)/final.gds $(BUILD)/reports/power_sources.toml
 	@mkdir -p $(BUILD); : > $(BUILD)/signoff.txt
 	@$(MAKE) --no-print-directory -j3 signoff-step-signoff signoff-step-layouts
-	@$(MAKE) --no-print-directory -j3 signoff-step-eco-signoff signoff-step-fix-signoff signoff-step-eco-fix-signoff
+	@$(MAKE) --no-print-directory signoff-step-eco-signoff
 	@$(MAKE) --no-print-directory -j4 $(addprefix signoff-step-,$(OWN_STEPS))
 	@if grep -q failed $(BUILD)/signoff.txt; then echo "hand-off views not written"; exit 1; fi
 	@$(MAKE) --no-print-directory -j4 handoff-all
@@ -200,9 +188,9 @@ signoff-step-%:
 	@if $(MAKE) --no-print-directory signoff-$*; then result=passed; else result=failed; fi; \
 	  echo "$* $$result" | tee -a $(BUILD)/signoff.txt
 
-# The ECO rounds and both fixes, built while the base's sign-off runs
+# The ECO rounds, built while the base's sign-off runs
 .PHONY: signoff-layouts
-signoff-layouts: eco fix
+signoff-layouts: eco
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
@@ -213,57 +201,21 @@ signoff-eco-signoff: eco
 	signoff run signoff/demura_eco.toml -j $(SIGNOFF_JOBS) -D base=$(BUILD) -D eco=$(ECO_BUILD) \
 	  -D odb=$(ECO_BUILD)/final.odb $(SIGNOFF_FLAGS)
 
-signoff-fix-signoff: fix
-	signoff run signoff/demura_fix.toml -j $(SIGNOFF_JOBS) -D base=$(BUILD) -D fix=$(FIX_BUILD) -D src=$(FIX_SRC) \
-	  $(SIGNOFF_FLAGS)
-
-signoff-eco-fix-signoff: fix
-	signoff run signoff/demura_eco_fix.toml -j $(SIGNOFF_JOBS) -D eco=$(ECO_BUILD) -D fix=$(ECO_FIX_BUILD) \
-	  -D src=$(FIX_SRC) $(SIGNOFF_FLAGS)
-
 signoff-scan:
 	tests/scan/run.sh $(BUILD)/final.odb
 
 signoff-eco-scan:
 	SCAN_BUILD=build/scan_eco tests/scan/run.sh $(ECO_BUILD)/final.odb
 
-signoff-fix-scan:
-	SCAN_BUILD=build/scan_fix tests/scan/run.sh $(FIX_BUILD)/final.odb
-
-signoff-eco-fix-scan:
-	SCAN_BUILD=build/scan_eco_fix tests/scan/run.sh $(ECO_FIX_BUILD)/final.odb
-
 signoff-fourstate: fourstate
 
-# The four-state simulation of the fixed RTL
-signoff-fix-fourstate: fix-src
-	FOURSTATE_RTL="$(FIX_RTL)" FOURSTATE_BUILD=$(CURDIR)/build/tb/fourstate_fix tests/fourstate/run.sh
-
 signoff-formal: formal
-
-# The same proofs on the fixed RTL, whose survivors are the released ones
-signoff-fix-formal: fix-src
-	FORMAL_DESIGN=eco/fix/design_fix.json FORMAL_BUILD=$(CURDIR)/build/formal_fix tests/formal/run.sh
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --odb $(BUILD)/final.odb
 
 signoff-eco-floorplan:
 	python3 scripts/check_floorplan.py --odb $(ECO_BUILD)/final.odb
-
-signoff-fix-floorplan:
-	python3 scripts/check_floorplan.py --odb $(FIX_BUILD)/final.odb
-
-signoff-eco-fix-floorplan:
-	python3 scripts/check_floorplan.py --odb $(ECO_FIX_BUILD)/final.odb
-
-# Every input of a released stage as in release 1.2
-signoff-released-inputs:
-	scripts/released_inputs.sh 214888c
-
-# Each check of the fix stage, run on a damaged copy, must fail
-signoff-fix-bad-inputs:
-	tests/fix/bad_inputs.sh $(BUILD) $(FIX_BUILD)
 
 # The ECO's work list, from the parasitics that the sign-off run extracted
 signoff-endpoints:
@@ -274,17 +226,9 @@ signoff-parasitics:
 	scripts/same_spef.sh $(ECO_BUILD)/round0/eco.spef build/signoff/demura/parasitics/typ_1p20V_25C.spef
 	scripts/same_spef.sh $(ECO_BUILD)/final.spef build/signoff/demura_eco/parasitics/typ_1p20V_25C.spef
 
-# The fixed revisions' layouts as release 1.3 signed them off
-signoff-fixed-layouts: fix
-	python3 eco/fix/gds_sha256.py --check signoff/fixed_layouts.sha256 $(FIX_BUILD)/final.odb $(FIX_BUILD)/final.gds \
-	  $(ECO_FIX_BUILD)/final.odb $(ECO_FIX_BUILD)/final.gds
-
 # The workload's premise checks fail on a short stream, in the benches that the sign-off built
 signoff-premise:
 	tests/bench/premise.sh build/signoff/demura/bench/obj/bench
-
-signoff-fix-premise:
-	tests/bench/premise.sh build/signoff/demura_fix/bench/obj/bench
 
 # SRAM access power from the workload's counts, and the total corrected with it, held to each power goal
 MACRO_POWER := python3 scripts/macro_power.py --pending signoff/pending
@@ -294,18 +238,12 @@ signoff-macro-power:
 signoff-eco-macro-power:
 	$(MACRO_POWER) build/signoff/demura_eco --config signoff/demura_eco.toml
 
-signoff-fix-macro-power:
-	$(MACRO_POWER) build/signoff/demura_fix --config signoff/demura_fix.toml
-
-signoff-eco-fix-macro-power:
-	$(MACRO_POWER) build/signoff/demura_eco_fix --config signoff/demura_eco_fix.toml
-
 # The macro power check on damaged copies of the base's sign-off output must fail
 signoff-macro-power-bad-inputs:
 	tests/power/bad_inputs.sh build/signoff/demura signoff/demura.toml
 
 # Power with the knot stream held off, a sign-off power run of its own per revision (not part of make signoff)
-HELD_REVISIONS := demura demura_eco demura_fix demura_eco_fix
+HELD_REVISIONS := demura demura_eco
 HELD_JOBS ?= 3
 .PHONY: power-held
 power-held: $(addprefix power-held-,$(HELD_REVISIONS))
@@ -316,7 +254,7 @@ power-held-%:
 	$(MACRO_POWER) build/power_held/$* --config build/power_held/$*_held.toml --report | tee build/power_held/$*/macro_power.txt
 
 # CI: each step runs even when an earlier one failed, and its result is a line of ci.txt
-CI_STEPS := model fourstate bench premise macro-power-bad-inputs eco-config fix-bench place early floorplan
+CI_STEPS := model fourstate bench premise macro-power-bad-inputs eco-config place early floorplan
 ci:
 	@mkdir -p $(BUILD); : > $(BUILD)/ci.txt
 	@for step in $(CI_STEPS); do \
@@ -338,12 +276,6 @@ ci-bench: bench
 ci-place: place
 ci-eco-config:
 	signoff validate signoff/demura_eco.toml
-	signoff validate signoff/demura_fix.toml
-	signoff validate signoff/demura_eco_fix.toml
-
-# The fixed revisions' testbench on the patched RTL
-ci-fix-bench: fix-src
-	signoff run signoff/demura_fix.toml --only design,bench -j $(THREADS) --out build/signoff_fix_bench
 
 # These judge what ci-place left and build nothing themselves
 ci-early:
@@ -355,7 +287,7 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(FIX_BUILD) $(ECO_FIX_BUILD) $(FIX_SRC) build/signoff_bench build/signoff_early
+	rm -rf $(BUILD) $(ECO_BUILD) build/signoff_bench build/signoff_early
 
 FORCE:
 

@@ -38,3 +38,12 @@ max = 73.0
 [[goal]]
 figure = "clock_power_mw"
 max = 17.4
+
+# The term of release 1.3 in the valid flag: a line with a knot row that is not valid passes unchanged
+[[fault]]
+patch = "tests/faults/fix_drop_term.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fix_invert_term.patch"
+fails = "bench"

@@ -24,6 +24,8 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
+**Release 2.0 is in progress** on main. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals. The rule of release 1.3 (a line with a knot row that is not valid passes unchanged) is now in the RTL (`rtl/dm_timing.sv`), the testbench is the specification's locked one (release 1.4's with the rule), and the two faults of the rule (`tests/faults/fix_*.patch`) are planted in both revisions' configurations. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is built and signed off, no layout of main is signed off, and the figures below are those of the releases named.
+
 **Release 1.4** is commit eb993cb and is **not signed off**: each revision misses its total power goal on the new window, the base revisions by the sign-off's total and by the corrected one, the 125 MHz revisions by the corrected one. Run rel14, one clean `make signoff` of eb993cb from an empty build folder without `--release` (`runs/release-1.4.rst`), gave SIGNOFF OPEN for the base and the fixed base (open: the power goal) and SIGNOFF PASS for both 125 MHz revisions, passed every own check with the SRAM power check open on all four, and wrote every hand-off view. The four layouts are those of release 1.3, checked byte for byte (`eco/fix/released.sha256`, `signoff/fixed_layouts.sha256`), and every other target of release 1.3 stands. Power is now taken on a window of 16 whole lines, from the prefetch of line 16 to that of line 32, in which rows 5 and 6 of the knot table stream in at the nominal rate of the chip's flash loader (one word every 24 clocks), with DE high on 1280 clocks of each line (the specification's section "Power workload"). The 125 MHz revisions run their panel's 1408-clock lines. The power tool counts each SRAM's access energy from independent pin duties, at about the square of the read duty, so the project's check `scripts/macro_power.py` computes the macros' power from the workload's reads and writes and gives a corrected total, which the goals must hold as well. Figures of the record run rec14 (`runs/power-1.4.rst`), which run rel14 reproduced to the last digit, typical corner:
 
 | revision | 1.3, old window (rel13) | stream held off (ph14) | new window (rec14) | SRAMs, sign-off / computed | corrected total | goal, total / clock |
