@@ -130,6 +130,7 @@ module demura #(
   ) u_cfg_cdc (
     .clk                (clk),
     .rst_n              (clk_rst_n),
+    .scan_en            (scan_en),
     .commit_req         (commit_req),
     .commit_ack         (commit_ack),
     .reload_req         (reload_req),
@@ -158,6 +159,7 @@ module demura #(
   logic [BANKS-1:0]   wr_en;
   logic [8:0]         wr_addr;
   logic [47:0]        wr_data;
+  logic               wr_pending;
   logic [BANKS-1:0]   wr_ready;
   logic [BANKS*8-1:0] bank_row;
   logic [BANKS-1:0]   bank_full;
@@ -175,6 +177,7 @@ module demura #(
     .wr_en            (wr_en),
     .wr_addr          (wr_addr),
     .wr_data          (wr_data),
+    .wr_pending       (wr_pending),
     .wr_ready         (wr_ready),
     .bank_row         (bank_row),
     .bank_full        (bank_full),
@@ -188,15 +191,17 @@ module demura #(
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     dm_bank u_bank (
-      .clk      (clk),
-      .rst_n    (clk_rst_n),
-      .rd_en    (rd_en[b]),
-      .rd_addr  (rd_addr),
-      .rd_data  (rd_data[b*48 +: 48]),
-      .wr_en    (wr_en[b]),
-      .wr_addr  (wr_addr),
-      .wr_data  (wr_data),
-      .wr_ready (wr_ready[b])
+      .clk        (clk),
+      .rst_n      (clk_rst_n),
+      .scan_en    (scan_en),
+      .rd_en      (rd_en[b]),
+      .rd_addr    (rd_addr),
+      .rd_data    (rd_data[b*48 +: 48]),
+      .wr_en      (wr_en[b]),
+      .wr_addr    (wr_addr),
+      .wr_data    (wr_data),
+      .wr_pending (wr_pending),
+      .wr_ready   (wr_ready[b])
     );
   end
 

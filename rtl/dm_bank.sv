@@ -3,10 +3,11 @@
 // Reads always go to the macros at once. A write that meets a read waits in a
 // one-word holding register and goes in at the next cycle without a read, so
 // no macro ever sees a read and a write together. Read data are captured in a
-// register placed at the macro outputs.
+// register at each macro's outputs, clocked only in the cycle after a read.
 module dm_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // read port
   input  logic        rd_en,
@@ -17,6 +18,7 @@ module dm_bank (
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [47:0] wr_data,
+  input  logic        wr_pending,
   output logic        wr_ready
 );
 
@@ -24,18 +26,40 @@ module dm_bank (
   logic        hold_valid;
   logic [8:0]  hold_addr;
   logic [47:0] hold_data;
+  logic        hold_load;
+
+  assign hold_load = !hold_valid && wr_en && rd_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_addr <= '0;
-      hold_data <= '0;
     end else if (hold_valid) begin
       if (!rd_en) begin
         hold_valid <= 1'b0;
       end
-    end else if (wr_en && rd_en) begin
+    end else if (hold_load) begin
       hold_valid <= 1'b1;
+    end
+  end
+
+  // The gate opens on any read while the loader holds a word. That is a
+  // superset of hold_load taken from two flip-flops, because the full
+  // condition returns from the loader through wr_ready, a long path for a gate
+  // whose clock leads its registers.
+  logic clk_hold;
+
+  dm_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (rd_en && wr_pending),
+    .test_enable (scan_en),
+    .gclk        (clk_hold)
+  );
+
+  always_ff @(posedge clk_hold or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_addr <= '0;
+      hold_data <= '0;
+    end else if (hold_load) begin
       hold_addr <= wr_addr;
       hold_data <= wr_data;
     end
@@ -79,18 +103,56 @@ module dm_bank (
     .rdata        (high_rdata)
   );
 
-  // The capture register loads every cycle without an enable, because the
-  // macro access time leaves no room for a mux on this path. The macro holds
-  // its output until the next read, so rd_data holds too. Before the first
-  // read of a bank the output is unknown in simulation, and the datapath masks
-  // it with the row's valid bit.
+  // Each macro holds its output until its next read, so its capture register
+  // is clocked only in the cycle after a read, through a gate beside its
+  // outputs. After a reset of clk alone the register keeps 0 until the next
+  // read, where an ungated one would reload the last word. The datapath masks
+  // both with the row's valid bit.
+  logic        read_done;
+  logic        clk_low;
+  logic        clk_high;
+  logic [31:0] low_data;
+  logic [15:0] high_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_data <= '0;
+      read_done <= 1'b0;
     end else begin
-      rd_data <= {high_rdata, low_rdata};
+      read_done <= rd_en;
     end
   end
+
+  dm_clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gclk        (clk_low)
+  );
+
+  dm_clock_gate u_gate_high (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gclk        (clk_high)
+  );
+
+  always_ff @(posedge clk_low or negedge rst_n) begin
+    if (!rst_n) begin
+      low_data <= '0;
+    end else begin
+      low_data <= low_rdata;
+    end
+  end
+
+  always_ff @(posedge clk_high or negedge rst_n) begin
+    if (!rst_n) begin
+      high_data <= '0;
+    end else begin
+      high_data <= high_rdata;
+    end
+  end
+
+  assign rd_data = {high_data, low_data};
 
   // port rules
   always @(posedge clk) begin

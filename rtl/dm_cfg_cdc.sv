@@ -12,6 +12,7 @@ module dm_cfg_cdc #(
 ) (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  input  logic                                          scan_en,
 
   // commit handshake
   input  logic                                          commit_req,
@@ -106,18 +107,47 @@ module dm_cfg_cdc #(
   logic [SET_W-1:0] shadow;
   logic             load_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each set is clocked only when it loads, through a gate of its own
+  logic clk_staging;
+  logic clk_holding;
+  logic clk_shadow;
+  logic shadow_load;
+
+  assign shadow_load = frame_start && load_pending;
+
+  dm_clock_gate u_gate_staging (
+    .clk         (clk),
+    .enable      (commit_copy),
+    .test_enable (scan_en),
+    .gclk        (clk_staging)
+  );
+
+  dm_clock_gate u_gate_holding (
+    .clk         (clk),
+    .enable      (commit_keep),
+    .test_enable (scan_en),
+    .gclk        (clk_holding)
+  );
+
+  dm_clock_gate u_gate_shadow (
+    .clk         (clk),
+    .enable      (shadow_load),
+    .test_enable (scan_en),
+    .gclk        (clk_shadow)
+  );
+
+  always_ff @(posedge clk_staging or negedge rst_n) begin
     if (!rst_n) begin
       staging <= SET_RESET;
-    end else if (commit_copy) begin
+    end else begin
       staging <= {cmt_enable, cmt_bypass, cmt_levels, cmt_gaps};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_holding or negedge rst_n) begin
     if (!rst_n) begin
       holding <= SET_RESET;
-    end else if (commit_keep) begin
+    end else begin
       holding <= staging;
     end
   end
@@ -133,10 +163,10 @@ module dm_cfg_cdc #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_shadow or negedge rst_n) begin
     if (!rst_n) begin
       shadow <= SET_RESET;
-    end else if (frame_start && load_pending) begin
+    end else begin
       shadow <= holding;
     end
   end

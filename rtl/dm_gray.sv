@@ -65,25 +65,58 @@ module dm_gray #(
     );
   end
 
-  // pixel values P1 to P8, kept for bypass and blanking
-  logic [8:1][59:0] pixel_delay;
+  // Pixel values P1 to P8, kept for bypass and blanking. P1 is a register.
+  // P2 to P8 live in a ring of seven entries, and each entry is clocked only
+  // at the edge that writes P1 into it, once in seven clocks. The entry
+  // written at the next edge holds the pair that entered seven edges ago,
+  // which is P8.
+  localparam int RING = 7;
+
+  logic [59:0]            pixel_p1;
+  logic [RING-1:0]        ring_slot;
+  logic [RING-1:0]        ring_clk;
+  logic [RING-1:0][59:0]  ring;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_delay <= '0;
+      pixel_p1 <= '0;
+      ring_slot <= RING'(1);
     end else begin
-      pixel_delay <= {pixel_delay[7:1], pixel_p0};
+      pixel_p1 <= pixel_p0;
+      ring_slot <= {ring_slot[RING-2:0], ring_slot[RING-1]};
     end
   end
 
-  assign pixel_p8 = pixel_delay[8];
+  for (genvar e = 0; e < RING; e++) begin : gen_ring
+    dm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_slot[e]),
+      .test_enable (scan_en),
+      .gclk        (ring_clk[e])
+    );
+
+    always_ff @(posedge ring_clk[e] or negedge rst_n) begin
+      if (!rst_n) begin
+        ring[e] <= '0;
+      end else begin
+        ring[e] <= pixel_p1;
+      end
+    end
+  end
+
+  always_comb begin
+    pixel_p8 = '0;
+    for (int e = 0; e < RING; e++) begin
+      pixel_p8 = pixel_p8 | ({60{ring_slot[e]}} & ring[e]);
+    end
+  end
 
   for (genvar s = 0; s < 6; s++) begin : gen_subpixel
     localparam int PIXEL = s / 3;
 
     logic [LEVEL_BITS-1:0] value;
 
-    assign value = pixel_delay[1][s*LEVEL_BITS +: LEVEL_BITS];
+    assign value = pixel_p1[s*LEVEL_BITS +: LEVEL_BITS];
 
     // P1 bracket and distance above level k
     logic [PLANES-1:0][LEVEL_BITS:0] distance;

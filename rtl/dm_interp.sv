@@ -54,6 +54,7 @@ module dm_interp #(
   dm_timing u_timing (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .pix_in_data   (pix_in_data),
     .pix_in_de     (pix_in_de),
     .pix_in_hsync  (pix_in_hsync),

@@ -25,6 +25,7 @@ module dm_loader (
   output logic [4:0]  wr_en,
   output logic [8:0]  wr_addr,
   output logic [47:0] wr_data,
+  output logic        wr_pending,
   input  logic [4:0]  wr_ready,
 
   // bank tags
@@ -243,6 +244,7 @@ module dm_loader (
 
   assign wr_addr = head_addr;
   assign wr_data = head_data;
+  assign wr_pending = head_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -8,6 +8,7 @@
 module dm_timing (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // pixel in and sync out
   input  logic [59:0] pix_in_data,
@@ -128,26 +129,41 @@ module dm_timing (
     end
   end
 
-  // line state, updated at the edge after the HSYNC leading edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  // line state, updated at the edge after the HSYNC leading edge and clocked
+  // only then and at a frame restart
+  logic clk_line;
+
+  dm_clock_gate u_gate_line (
+    .clk         (clk),
+    .enable      (hsync_start || frame_start),
+    .test_enable (scan_en),
+    .gclk        (clk_line)
+  );
+
+  always_ff @(posedge clk_line or negedge rst_n) begin
     if (!rst_n) begin
       line_count <= '0;
-      line_had_de <= 1'b0;
       interval <= '0;
       line_phase <= '0;
       row_select <= '0;
       line_missing <= 1'b0;
     end else if (hsync_start) begin
       line_count <= next_line;
-      line_had_de <= 1'b0;
       interval <= next_interval;
       line_phase <= next_line[2:0];
       row_select <= next_select;
       line_missing <= (next_select[4:0] == '0) || (next_select[9:5] == '0) || (next_select[14:10] == '0) || (next_select[19:15] == '0);
     end else if (frame_start) begin
       line_count <= '0;
-      line_had_de <= 1'b0;
       interval <= '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_had_de <= 1'b0;
+    end else if (hsync_start || frame_start) begin
+      line_had_de <= 1'b0;
     end else if (de_p0) begin
       line_had_de <= 1'b1;
     end

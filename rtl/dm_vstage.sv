@@ -75,16 +75,11 @@ module dm_vstage #(
     if (!rst_n) begin
       running <= 1'b0;
       held <= '0;
-      next_column <= '0;
-      repeat_first <= 1'b0;
       pipe <= '0;
       rd_en <= '0;
-      rd_addr <= '0;
     end else if (line_start) begin
       running <= active;
       held <= '0;
-      next_column <= '0;
-      repeat_first <= 1'b1;
       pipe <= '0;
       rd_en <= '0;
     end else begin
@@ -96,13 +91,33 @@ module dm_vstage #(
       pipe <= {pipe[3:0], issue};
       rd_en <= issue ? banks_used : '0;
       held <= held + HELD_BITS'(issue) - HELD_BITS'(advance && running);
-      if (issue) begin
-        rd_addr <= next_column;
-        if (repeat_first) begin
-          repeat_first <= 1'b0;
-        end else if (next_column != 9'(LAST_COLUMN)) begin
-          next_column <= next_column + 9'd1;
-        end
+    end
+  end
+
+  // column address, clocked only at a line start and for each read
+  logic clk_column;
+
+  dm_clock_gate u_gate_column (
+    .clk         (clk),
+    .enable      (line_start || issue),
+    .test_enable (scan_en),
+    .gclk        (clk_column)
+  );
+
+  always_ff @(posedge clk_column or negedge rst_n) begin
+    if (!rst_n) begin
+      next_column <= '0;
+      repeat_first <= 1'b0;
+      rd_addr <= '0;
+    end else if (line_start) begin
+      next_column <= '0;
+      repeat_first <= 1'b1;
+    end else if (issue) begin
+      rd_addr <= next_column;
+      if (repeat_first) begin
+        repeat_first <= 1'b0;
+      end else if (next_column != 9'(LAST_COLUMN)) begin
+        next_column <= next_column + 9'd1;
       end
     end
   end
