@@ -410,8 +410,127 @@ Integrated clock gates (``sg13g2_slgcp_1`` behind ``dm_clock_gate``, test
 enable from ``scan_en``) stop the horizontal array and the gray stage whenever
 their stage holds no valid data, so they are off in blanking. The vertical
 stage is gated by its own busy signal, because the prefetch runs in the
-blanking. The window registers load only on their shift enable. The SRAMs are
+blanking. The window registers load only on their shift enable. From release
+2.0, 27 more gates stop register groups that seldom load (see "Clock gates
+for power"), 42 in all. The SRAMs are
 not in scan. Their BIST inputs are tied off and ``A_DLY`` is tied to 1.
+
+Clock gates for power
+---------------------
+
+Release 1.4 measured power on a window of whole lines with the knot table
+streaming, and the base revision took 74.80 mW as the sign-off counts it and
+79.99 mW with the SRAMs' accesses counted, against 73.0 mW. DE is high on 94%
+of that window, so gating in blanking alone cannot close the gap, and part of
+the saving must come while video is active. Release 2.0 therefore adds clock
+gates on register groups of the free-running ``clk`` that seldom load, and
+rebuilds the gray stage's pixel delay as a ring whose entries load once in
+seven clocks.
+
+Every gate is a ``dm_clock_gate`` with its test enable from ``scan_en``, so
+all gates are open in shift and the chains see the same registers as before.
+All resets are asynchronous, so a stopped clock never holds a register out of
+reset. A gate's clock leads its registers by the gate's own delay and a
+subtree level (about 0.3 to 0.5 ns at the slow corner), and the ECO cannot
+move a gate, so each enable comes from flip-flops through at most a few
+gates and each gating check must be met at 8.0 ns in the base itself. No
+enable comes from a port, and no register that captures a port is gated.
+Where a gate's enable is wider than the registers' load condition, the
+registers keep their condition, so the gate only removes idle edges.
+
+=====================  =================================  ===============================  ======  ==============================================
+unit                   gate (enable)                      registers                        bits    why the function is unchanged
+=====================  =================================  ===============================  ======  ==============================================
+each bank              ``u_gate_hold``                    ``hold_addr``, ``hold_data``     285     they load only on a write that meets a read,
+                       (``rd_en && wr_pending``)                                                   which needs a word in the loader's queue, and
+                                                                                                   keep that condition behind the gate
+each bank              ``u_gate_low``, ``u_gate_high``    the capture register of each     200     a macro changes its output only after a read,
+                       (``read_done``, ``rd_en`` one                                               so the register reloads its own value on every
+                       clock later)                       macro (``low_data``,                     other edge; after a reset of ``clk`` alone it
+                                                          ``high_data``)                           keeps 0 until the next read, where the
+                                                                                                   vertical stage masks the word by the row's
+                                                                                                   valid bit
+configuration          ``u_gate_staging``                 ``staging``                      116     its only load condition
+crossing               (``commit_copy``)
+configuration          ``u_gate_holding``                 ``holding``                      116     its only load condition
+crossing               (``commit_keep``)
+configuration          ``u_gate_shadow``                  ``shadow``                       116     its only load condition
+crossing               (``frame_start && load_pending``)
+video timing           ``u_gate_line``                    ``line_count``, ``interval``,    43      the union of their load conditions
+                       (``hsync_start || frame_start``)   ``line_phase``, ``row_select``,
+                                                          ``line_missing``
+vertical stage         ``u_gate_column``                  ``next_column``,                 19      the union of their load conditions
+                       (``line_start || issue``)          ``repeat_first``, ``rd_addr``
+gray stage             ``gen_ring[e].u_gate``, seven      ``ring[e]``, one entry of the    420     see below
+                       (``ring_slot[e]``)                 pixel ring each
+=====================  =================================  ===============================  ======  ==============================================
+
+The banks' ``rd_data`` counts 200 bits because synthesis removes the unused
+spare byte of each 512x16 macro. The five banks' hold gates take ``rd_en``
+and the loader's ``head_valid`` (``wr_pending``) straight from flip-flops.
+The exact load condition returns from the loader through ``wr_ready``, which
+is a long path for a gate. One capture gate stands beside each macro's
+outputs, since a bank's two macros can lie far apart.
+
+The gray stage keeps P1 as a plain register, because the bracket logic reads
+it. P2 to P8 live in a ring of seven 60-bit entries with a one-hot pointer
+``ring_slot``. At every edge, P1 is written into the entry whose pointer bit
+is set, and only that entry's gate is open. That entry was last written seven
+edges earlier, so until the edge it still holds the pair that is now at P8,
+and the ring's output is the AND-OR of the entries with the pointer. The
+latency, the taps and the values in blanking are those of the shift
+register, and after reset every entry and the output are 0 as before. For
+example, the pair that enters P0 at edge 0 is in P1 after edge 1, is written
+into some entry at edge 2, and is read from it in the cycle after edge 8,
+when the pointer has come back to that entry.
+
+Every candidate of the release 1.4 analysis (run record "Power on a
+streaming window", section "Clock-gating candidates") was decided as below.
+The figures are release 1.4's, per group at the typical corner.
+
+===============================================  ====  ========  ====================================================
+group                                            bits  1.4 (mW)  decision and reason
+===============================================  ====  ========  ====================================================
+banks' ``hold_data``, ``hold_addr``              285   1.53      gated (above)
+crossing's ``staging``, ``holding``, ``shadow``  348   1.83      gated, one gate each
+gray stage's ``pixel_delay`` P2 to P8            420   3.07      the ring (above)
+gray stage's ``pixel_delay`` P1                  60    0.44      free clock: the bracket logic reads it every clock
+banks' ``rd_data``                               200   0.95      gated, one gate per macro
+timing's ``row_select``, ``interval``,           35    0.18      gated together
+``line_count``, ``line_phase``,
+``line_missing``
+vertical stage's ``rd_addr``, ``next_column``,   19    0.09      gated together; they load on a read, 24% of edges
+``repeat_first``
+loader's queue (``head_*``, ``tail_*``)          122   0.59      free clock: the push comes from ``knot_valid``, the
+                                                                 worst port path, and the data registers capture
+                                                                 ``knot_data`` from the port, where a later clock
+                                                                 would cost hold with a minimum input delay of 0;
+                                                                 the enables also hold on every edge of the window
+banks' ``hold_valid``                            5     0.03      free clock: it loads when it clears, so it does not
+                                                                 share the hold gate, and one bit saves less than
+                                                                 its own gate costs
+loader's row state (``current.*``)               74    0.37      free clock: it loads through the state machine's
+                                                                 enables on every edge of a row's load and reads
+                                                                 ``knot_valid`` and ``knot_first``; a gate would
+                                                                 take its enable from the port
+apply's ``pix_out_data`` and timing's            120   0.90      free clock: they load a new pair on every edge in
+``pixel_p0``                                                     active video, and ``pixel_p0`` captures a port
+sync delay line (``de``, ``hsync``, ``vsync``,   39    0.21      free clock: they carry the syncs through blanking
+``valid_delay``), input syncs, ``line_start``                    and load on every edge
+vertical stage's ``pipe``, ``rd_en``, ``held``   14    0.10      free clock: they load on every edge of a line
+window's ``window_count``, ``ahead_count``       6     0.03      free clock: a few bits, saving under 0.02 mW
+timing's ``pair_phase``, ``pair_started``,       4     0.03      free clock: they load on 94% of edges
+``line_had_de``
+crossing's counters, acknowledges, ``primed``,   22    0.11      free clock: single bits and pairs whose saving is
+``reload_req``, ``load_pending``, status bits,                   under 0.01 mW each, less than a gate and its
+synchronizers, reset synchronizers, vertical                     gating check cost; a synchronizer must also
+stage's ``running``                                              sample every edge
+the gates' enables ``ring_slot``, ``read_done``  12    new       free clock: they load on every edge
+===============================================  ====  ========  ====================================================
+
+The gray stage's and horizontal array's pipeline registers already run on
+the gates of their stages (see "Test and clock gating") and are not counted
+here.
 
 Clock trees
 -----------
@@ -430,7 +549,7 @@ root                   the ``clk`` port at the middle of the south edge,
                        then one ``sg13g2_buf_8``
 trunk                  ``sg13g2_buf_8`` at each branch point, with
                        repeaters at most 100 um apart on long wires
-clock gates            the 15 gates of the RTL (``sg13g2_slgcp_1``), each
+clock gates            the 42 gates of the RTL (``sg13g2_slgcp_1``), each
                        moved to the centre of the registers that it clocks;
                        its subtree is built from its output with the same
                        buffers
@@ -526,8 +645,12 @@ the chip's power budget.
 RTL freeze
 ----------
 
-The RTL is frozen as of the loader change that writes bank tags by constant
-index, the last change that a report or test called for. The first routed
+Release 2.0 changed the RTL for the first time since the freeze below: the
+rule of release 1.3 moved into ``dm_timing``, and the clock gates of "Clock
+gates for power" were added because release 1.4 missed its power goals (run
+record "Power on a streaming window"). The RTL was first frozen as of the
+loader change that writes bank tags by constant index, the last change that a
+report or test called for. The first routed
 passes met setup at 8.2815 ns and hold at both corners with no change to the
 RTL, and the outline was then derived from the routed utilization (see
 Floorplan). A later change to the RTL needs a reason from a report, a review

@@ -153,7 +153,8 @@ module dm_timing (
       line_phase <= next_line[2:0];
       row_select <= next_select;
       line_missing <= (next_select[4:0] == '0) || (next_select[9:5] == '0) || (next_select[14:10] == '0) || (next_select[19:15] == '0);
-    end else if (frame_start) begin
+    end else begin
+      // otherwise the gate opened for a frame restart
       line_count <= '0;
       interval <= '0;
     end

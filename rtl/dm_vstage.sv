@@ -112,7 +112,8 @@ module dm_vstage #(
     end else if (line_start) begin
       next_column <= '0;
       repeat_first <= 1'b1;
-    end else if (issue) begin
+    end else begin
+      // otherwise the gate opened for a read
       rd_addr <= next_column;
       if (repeat_first) begin
         repeat_first <= 1'b0;
