@@ -25,7 +25,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@$$(STAMP) $$@ $(2) -- $(3)
 endef
 
-.PHONY: all synth breakdown place early bench scan handoff model fourstate formal signoff-formal signoff signoff-signoff signoff-eco-signoff \
+.PHONY: all synth breakdown place early bench scan handoff model fourstate formal reset-test reset-test-control signoff-formal signoff signoff-signoff signoff-eco-signoff \
   signoff-scan signoff-eco-scan signoff-fourstate signoff-floorplan signoff-eco-floorplan signoff-endpoints signoff-parasitics \
   ci ci-model ci-fourstate ci-bench ci-eco-config ci-place ci-early ci-floorplan clean FORCE
 all: place
@@ -161,6 +161,25 @@ model:
 
 fourstate:
 	tests/fourstate/run.sh
+
+# A reset of clk alone during a bank read, compared cycle by cycle with the ungated RTL of commit 12b363d, and
+# the two planted faults that the comparison must catch. The mask fault shows only after a reset.
+reset-test:
+	tests/reset/run.sh
+
+reset-test-control:
+	@mkdir -p build/tb/reset
+	@for fault in mask gate; do \
+	  if tests/reset/run.sh --control $$fault > build/tb/reset/control_$$fault.txt 2>&1; then \
+	    echo "control $$fault: not caught"; exit 1; \
+	  fi; \
+	  grep -E '^[1-9][0-9]* output mismatches' build/tb/reset/control_$$fault.txt \
+	    || { echo "control $$fault: failed without a mismatch"; exit 1; }; \
+	  grep '^first output mismatch' build/tb/reset/control_$$fault.txt; \
+	  if [ $$fault = mask ] && ! grep -q '^first output mismatch .* after [1-9]' build/tb/reset/control_$$fault.txt; then \
+	    echo "control mask: caught before the first reset"; exit 1; \
+	  fi; \
+	done
 
 # Proofs that the logic under the surviving mutants changes nothing at the ports
 formal:
