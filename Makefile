@@ -191,7 +191,7 @@ formal:
 # and any failure fails the target.
 SIGNOFF_JOBS := 5
 OWN_STEPS := scan eco-scan fourstate formal floorplan eco-floorplan endpoints parasitics premise \
-  macro-power eco-macro-power macro-power-bad-inputs
+  macro-power eco-macro-power macro-power-bad-inputs reset-test reset-test-control
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
@@ -227,6 +227,10 @@ signoff-eco-scan:
 	SCAN_BUILD=build/scan_eco tests/scan/run.sh $(ECO_BUILD)/final.odb
 
 signoff-fourstate: fourstate
+
+signoff-reset-test: reset-test
+
+signoff-reset-test-control: reset-test-control
 
 signoff-formal: formal
 
@@ -273,7 +277,7 @@ power-held-%:
 	$(MACRO_POWER) build/power_held/$* --config build/power_held/$*_held.toml --report | tee build/power_held/$*/macro_power.txt
 
 # CI: each step runs even when an earlier one failed, and its result is a line of ci.txt
-CI_STEPS := model fourstate bench premise macro-power-bad-inputs eco-config place early floorplan
+CI_STEPS := model fourstate reset-test bench premise macro-power-bad-inputs eco-config place early floorplan
 ci:
 	@mkdir -p $(BUILD); : > $(BUILD)/ci.txt
 	@for step in $(CI_STEPS); do \
@@ -283,6 +287,8 @@ ci:
 	@! grep -q failed $(BUILD)/ci.txt
 
 ci-model: model
+
+ci-reset-test: reset-test
 
 # The premise checks on the bench that ci-bench built, and the macro power check on its own test case
 ci-premise:
