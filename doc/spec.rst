@@ -455,6 +455,14 @@ only where a wire needs them. The tap buffers drive their wires to the macros
 (up to about 650 um) with up to 0.35 ns of slew at the slow corner, against
 the macros' 0.595 ns.
 
+A clock gate drives at most 4 clock pins itself. The ``sg13g2_slgcp_1``
+comes in one size, and at the slow corner its output transition reaches the
+0.2 ns mark at about 29 fF (0.16 ns at 23 fF, 0.26 ns at 39 fF). Four
+flip-flop clock pins of 2.7 fF each and their wire within a cluster come to
+about 20 fF, eight come to 40 to 60 fF. The tree builder puts a subtree below
+every gate with two sinks or more, and the tree stage gives a 4x buffer to
+any gate that it leaves with more than 4 loads.
+
 Expected, at the slow corner: a mean clock arrival at the registers of about
 2.7 ns from the ``clk`` port, the registers' arrivals spread over about
 0.5 ns (gated and free branches together), and a port skew under 0.2 ns

@@ -85,6 +85,32 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock gates with more than 4 loads get a buffer
+# The builder puts a subtree below every gate with two sinks or more, so this
+# only acts on a gate that it left driving its registers. More than Liberty's
+# fanout of 8 there would need a subtree of its own, which stops the stage.
+source [file dirname [info script]]/clock_leaves.tcl
+set gate_log [open $report_dir/cts_gates.txt a]
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [llength [clock_loads [[$inst findITerm GCLK] getNet]]]
+  if {$loads > 8} {
+    error "clock gate [$inst getName] drives $loads pins after the tree"
+  }
+  set action "drives $loads pins after the tree"
+  if {$loads > $clock_gate_loads} {
+    set buffer [buffer_clock_gate $inst sg13g2_buf_4 gate_buffer_$index]
+    append action ", now through $buffer"
+    incr index
+  }
+  puts $gate_log "[$inst getName] $action"
+}
+close $gate_log
+estimate_parasitics -placement
+
 # Rise arrival at a pin, slow corner
 proc arrival {iterm} {
   return [get_property [sta::find_pin [iterm_name $iterm]] arrival_max_rise]
