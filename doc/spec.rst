@@ -463,6 +463,16 @@ about 20 fF, eight come to 40 to 60 fF. The tree builder puts a subtree below
 every gate with two sinks or more, and the tree stage gives a 4x buffer to
 any gate that it leaves with more than 4 loads.
 
+The tree stage sizes the leaves on placement parasitics, so the finish stage
+checks every clock leaf driver (each cell that drives clock pins of
+registers, macros or gates) again on the sign-off's extraction of the routed
+layout at the slow corner. A leaf buffer over the mark is upsized, and a gate
+over it gets a buffer below it, since it cannot be upsized. A net that clocks
+only macros is held to the taps' 0.35 ns. On an extraction the typical-corner
+slew of a register clock pin is 0.60 to 0.69 times its slow-corner slew, so
+the 0.2 ns mark stays under the sign-off's 0.15 ns at the typical corner. The
+stage fails if a leaf is still over its mark after the repair.
+
 Expected, at the slow corner: a mean clock arrival at the registers of about
 2.7 ns from the ``clk`` port, the registers' arrivals spread over about
 0.5 ns (gated and free branches together), and a port skew under 0.2 ns

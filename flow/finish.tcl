@@ -13,12 +13,12 @@ set dbu [$block getDbUnitsPerMicron]
 # and one register output over its capacitance limit. The routed
 # database is therefore extracted as sign-off extracts it (the kit's rules,
 # the LEF's cut resistances, capacitance times 1.12 at the slow corner and
-# 0.88 at the fast one) and repaired on that: slew and capacitance by
-# splitting the nets over their limits, setup at
-# the base's sign-off period of 8.2815 ns by upsizing only, and hold at the
-# fast corner. Macros, registers and the clock trees are left as they are. The
-# changed cells are legalized with every other cell locked, and only their
-# nets are routed again.
+# 0.88 at the fast one) and repaired on that: clock leaf drivers over their
+# slew mark, slew and capacitance by splitting the nets over their limits,
+# setup at the base's sign-off period of 8.2815 ns by upsizing only, and hold
+# at the fast corner. Macros, registers and the structure of the clock trees
+# are left as they are. The changed cells are legalized with every other cell
+# locked, and only their nets are routed again.
 set repair_dir $build_dir/repair
 file mkdir $repair_dir
 # The extraction runs in a session of its own, as the ECO's does: extraction
@@ -39,18 +39,7 @@ puts $channel [string map [list @ODB@ $design_input @LEF@ $::env(TECH_LEF) @SPEF
   @RULES@ $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules] $extract_script]
 close $channel
 exec openroad -exit -no_init -threads $::env(FLOW_THREADS) $repair_dir/extract.tcl > $repair_dir/extract.log 2>@1
-set channel [open $repair_dir/route.spef]
-set nominal [read $channel]
-close $channel
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  if {[regsub {\n\*C_UNIT 1 PF\n} $nominal "\n*C_UNIT $scale PF\n" scaled] != 1} {
-    error "no capacitance unit of 1 PF in $repair_dir/route.spef"
-  }
-  set channel [open $repair_dir/route_$corner.spef w]
-  puts -nonewline $channel $scaled
-  close $channel
-  read_spef -corner $corner $repair_dir/route_$corner.spef
-}
+read_signoff_spefs $repair_dir/route.spef $repair_dir
 set flow_period $::env(PERIOD)
 set ::env(PERIOD) 8.2815
 set ::clock_tree_built 1
@@ -71,10 +60,11 @@ proc repair_line {label} {
 set repair_log [open $report_dir/finish_repair.txt w]
 puts $repair_log [repair_line "before"]
 
-# Macros, registers and every cell of the clock trees stay as they are. The
-# repair skips clock nets, and register masters are barred while it runs, so
-# no register changes size and no clock pin moves; a clock net among the nets
-# to route again stops the stage. (dont_touch would also stop buffering in
+# Macros, registers and the clock trees stay as they are, but for the clock
+# leaf repair below. The timing repair skips clock nets, and register masters
+# are barred while it runs, so no register changes size and no clock pin
+# moves; a clock net among the nets to route again stops the stage unless the
+# leaf repair changed a cell on it. (dont_touch would also stop buffering in
 # front of a register's or a macro's input, RSZ-3006.)
 set frozen [dict create]
 foreach inst [$block getInsts] {
@@ -106,6 +96,53 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock leaf drivers over their slew mark
+# The tree stage sized the leaves on placement parasitics. A clock gate over
+# the mark gets an 8x buffer beside it, which drives the routed net, since
+# the gate comes in one size. A leaf buffer over it is upsized a step at a
+# time until its sinks are under it: an upsized cell keeps its net and the
+# net's extracted parasitics, so each step is timed as sign-off would time it,
+# while a new buffer's nets go untimed until the final extraction.
+source [file dirname [info script]]/clock_leaves.tcl
+set leaves_before [measure_clock_leaves]
+set leaf_actions [dict create]
+set leaf_cells [dict create]
+set index 0
+dict for {name leaf} $leaves_before {
+  if {[dict get $leaf slew] > [dict get $leaf mark] && [string match sg13g2_*lgcp_* [dict get $leaf cell]]} {
+    set buffer [buffer_clock_gate [$block findInst [dict get $leaf driver]] sg13g2_buf_8 leaf_buffer_$index]
+    dict set leaf_actions $name "sg13g2_buf_8 below the gate"
+    dict set leaf_cells [dict get $leaf driver] 1
+    dict set leaf_cells $buffer 1
+    incr index
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set upsized 0
+  dict for {name leaf} [measure_clock_leaves] {
+    set step [lsearch -exact $clock_buffer_steps [dict get $leaf cell]]
+    if {[dict get $leaf slew] <= [dict get $leaf mark] || $step < 0 || $step == [llength $clock_buffer_steps] - 1} {
+      continue
+    }
+    set larger [lindex $clock_buffer_steps $step+1]
+    replace_cell [get_cells [dict get $leaf driver]] $larger
+    set first [dict get $leaf cell]
+    if {[dict exists $leaves_before $name]} {
+      set first [dict get $leaves_before $name cell]
+    }
+    dict set leaf_actions $name "$first > $larger"
+    dict set leaf_cells [dict get $leaf driver] 1
+    incr upsized
+  }
+  if {$upsized == 0} {
+    break
+  }
+}
+dict for {name action} $leaf_actions {
+  puts $repair_log "clock leaf $name: $action"
+}
+puts $repair_log [repair_line "after the clock leaf repair"]
 
 # Slew and capacitance: each net with a pin over its limit gets a buffer halfway
 # along the line from its driver to its farthest load, and the buffer takes the
@@ -232,8 +269,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set leaf_nets [dict create]
+foreach name [dict keys $leaf_cells] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set leaf_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
 foreach net [dict values $rerouted] {
-  if {[lsearch -exact $clock_nets $net] >= 0} {
+  if {[lsearch -exact $clock_nets $net] >= 0 && ![dict exists $leaf_nets [$net getName]]} {
     error "clock net [$net getName] would be routed again"
   }
   set wire [$net getWire]
@@ -295,6 +340,13 @@ write_def $build_dir/final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
+
+# Clock leaves on the final extraction, as sign-off scales it
+read_signoff_spefs $build_dir/final.spef $repair_dir
+set leaves_after [measure_clock_leaves]
+write_clock_leaf_report $report_dir/clock_leaves.txt $leaves_before $leaves_after $leaf_actions
+check_clock_leaves $leaves_after
+
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
 set ::clock_tree_built 1

@@ -170,3 +170,21 @@ proc scale_wire_capacitance {corner_name factor} {
   est::set_h_wire_clk_rc_cmd $corner $resistance $capacitance
   est::set_v_wire_clk_rc_cmd $corner $resistance $capacitance
 }
+
+# Slow and fast parasitics from a nominal extraction, as sign-off scales them
+# through the SPEF's capacitance unit; the scaled copies go to folder
+proc read_signoff_spefs {nominal folder} {
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled] != 1} {
+      error "no capacitance unit of 1 PF in $nominal"
+    }
+    set path $folder/[file rootname [file tail $nominal]]_$corner.spef
+    set channel [open $path w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $path
+  }
+}

@@ -45,7 +45,7 @@ pdn: $(BUILD)/3_pdn.odb
 $(eval $(call stamp_rule,cts,$(BUILD)/4_place.odb $(PHYSICAL_SCRIPTS) flow/cts.tcl flow/clock_leaves.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
 $(eval $(call stamp_rule,grt,$(BUILD)/5_cts.odb $(PHYSICAL_SCRIPTS) flow/route.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
 $(eval $(call stamp_rule,route,$(BUILD)/6_grt.odb $(PHYSICAL_SCRIPTS) flow/detail_route.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
-$(eval $(call stamp_rule,finish,$(BUILD)/7_route.odb $(PHYSICAL_SCRIPTS) flow/finish.tcl flow/spares.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
+$(eval $(call stamp_rule,finish,$(BUILD)/7_route.odb $(PHYSICAL_SCRIPTS) flow/finish.tcl flow/clock_leaves.tcl flow/spares.tcl flow/stage_procs.tcl $(SDC_FILES),$(PHYSICAL_SETTINGS)))
 $(eval $(call stamp_rule,gds,$(BUILD)/final.odb flow/gds.py flow/config.mk,))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
