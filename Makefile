@@ -184,7 +184,7 @@ formal:
 SIGNOFF_JOBS := 5
 OWN_STEPS := scan eco-scan fix-scan eco-fix-scan fourstate fix-fourstate formal fix-formal floorplan eco-floorplan fix-floorplan \
   eco-fix-floorplan endpoints parasitics fix-bad-inputs released-inputs fixed-layouts premise fix-premise \
-  macro-power eco-macro-power fix-macro-power eco-fix-macro-power macro-power-bad-inputs
+  macro-power eco-macro-power fix-macro-power eco-fix-macro-power macro-power-bad-inputs clock-leaves-bad-inputs
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
@@ -256,6 +256,10 @@ signoff-fix-floorplan:
 
 signoff-eco-fix-floorplan:
 	python3 scripts/check_floorplan.py --odb $(ECO_FIX_BUILD)/final.odb
+
+# The finish stage's clock leaf check passes on the final layout and fails on damaged copies of it
+signoff-clock-leaves-bad-inputs:
+	tests/clock/leaf_bad.sh $(BUILD)/final.odb $(BUILD)/final.spef
 
 # Every input of a released stage as in release 1.2
 signoff-released-inputs:
