@@ -9,7 +9,7 @@ foreach name {RC_ODB RC_SIGNOFF_SLOW_SPEF RC_WORK} {
 }
 set work $::env(RC_WORK)
 file mkdir $work
-file delete {*}[glob -nocomplain $work/*.spef $work/*.txt]
+file delete {*}[glob -nocomplain $work/*.spef $work/*.txt $work/*.tsv]
 
 define_corners slow
 read_liberty -corner slow $::env(STDCELL_SLOW_LIB)
@@ -90,6 +90,77 @@ estimate_parasitics -global_routing -spef_file $work/grt_cuts.spef
 set_wire_rc -signal -resistance 0 -capacitance $trace
 estimate_parasitics -placement -spef_file $work/placement_cuts.spef
 
+# Vias of the estimates by cut layer, 1 ohm each, so that a net's total R is its count on that layer
+foreach cut $cuts {
+  clear_rc
+  set_layer_rc -via $cut -resistance $unit
+  estimate_parasitics -global_routing -spef_file $work/grt_$cut.spef
+  set_wire_rc -signal -resistance 0 -capacitance $trace
+  estimate_parasitics -placement -spef_file $work/placement_$cut.spef
+}
+
+# Vias of the detailed route by cut layer, as resistance at the LEF's values
+# OpenRCX gives a via of n cuts a n-th of its cut resistance, so it counts as
+# that fraction here.
+set lef_cuts [apply_lef_cut_resistances $::env(TECH_LEF)]
+set channel [open $work/lef_cuts.txt w]
+foreach {cut ohms} $lef_cuts {
+  puts $channel "$cut $ohms"
+}
+close $channel
+set tech [ord::get_db_tech]
+proc via_cuts {via} {
+  set layer ""
+  set count 0
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      set layer [[$box getTechLayer] getName]
+      incr count
+    }
+  }
+  return [list $layer $count]
+}
+set via_shapes [dict create]
+set decoder [odb::new_dbWireDecoder]
+set channel [open $work/routed_vias.tsv w]
+puts $channel [join [concat net $cuts] "\t"]
+set routed_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set ohms [dict create]
+  foreach cut $cuts {
+    dict set ohms $cut 0.0
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+    } else {
+      continue
+    }
+    if {![dict exists $via_shapes $via]} {
+      dict set via_shapes $via [via_cuts $via]
+    }
+    lassign [dict get $via_shapes $via] cut count
+    if {![dict exists $ohms $cut]} {
+      error "routed via [$via getName] of [$net getName] has its cut on $cut"
+    }
+    dict set ohms $cut [expr {[dict get $ohms $cut] + [dict get $lef_cuts $cut] / double($count)}]
+  }
+  puts $channel [join [concat [list [$net getName]] [dict values $ohms]] "\t"]
+  incr routed_nets
+}
+close $channel
+if {$routed_nets == 0} {
+  error "no routed net in $::env(RC_ODB)"
+}
+puts "routed vias of $routed_nets nets written"
+
 # Steiner length of signal and clock nets
 clear_rc
 set_wire_rc -signal -resistance $unit -capacitance $unit
@@ -99,12 +170,12 @@ set_wire_rc -signal -resistance 0 -capacitance $trace
 set_wire_rc -clock -resistance $unit -capacitance $unit
 estimate_parasitics -placement -spef_file $work/placement_clock.spef
 
-foreach name [concat $metals {cuts}] {
+foreach name [concat $metals $cuts {cuts}] {
   if {![file exists $work/grt_$name.spef]} {
     error "no global-route estimate written for $name"
   }
 }
-foreach name {cuts signal clock} {
+foreach name [concat $cuts {cuts signal clock}] {
   if {![file exists $work/placement_$name.spef]} {
     error "no placement estimate written for $name"
   }

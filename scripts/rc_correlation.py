@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "flow"))
 from spef_totals import SpefError, read_totals  # noqa: E402
 
 SETTINGS = [("platform", "setRC.tcl"), ("fitted", "fitted")]
+CANDIDATE = ("candidate", "candidate fit")
 ESTIMATES = [("global_routing", "global route"), ("placement", "placement")]
 LONG_NET_FF = 10.0
 
@@ -87,6 +88,7 @@ def main():
     parser.add_argument("--output", required=True, help="table written (reStructuredText)")
     parser.add_argument("--endpoints", type=int, default=100)
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--candidate", help="a fitted file other than flow/rc_fitted.tcl, read as a further setting")
     parser.add_argument("--reuse", action="store_true", help="use the sessions' files already in --work")
     args = parser.parse_args()
 
@@ -95,7 +97,12 @@ def main():
     nominal_spef = os.path.join(args.signoff, "parasitics", "typ_1p20V_25C.spef")
     slow_spef = os.path.join(args.signoff, "parasitics", "slow_1p08V_125C.spef")
     report_path = os.path.join(args.signoff, "report.json")
-    for path in (odb, nominal_spef, slow_spef, report_path, os.path.join(ROOT, "flow", "rc_fitted.tcl")):
+    settings = list(SETTINGS)
+    fitted_files = {"fitted": os.path.join(ROOT, "flow", "rc_fitted.tcl")}
+    if args.candidate:
+        settings.append(CANDIDATE)
+        fitted_files["candidate"] = os.path.abspath(args.candidate)
+    for path in [odb, nominal_spef, slow_spef, report_path] + list(fitted_files.values()):
         if not os.path.exists(path):
             raise CorrelationError(f"missing input {path}")
 
@@ -113,9 +120,12 @@ def main():
     # Sessions: the sign-off's slow extraction, and each estimate with each setting
     os.makedirs(work, exist_ok=True)
     sessions = {"signoff": {"RC_PARASITICS": os.path.abspath(slow_spef)}}
-    for setting, _ in SETTINGS:
+    for setting, _ in settings:
         for estimate, _ in ESTIMATES:
-            sessions[f"{setting}_{estimate}"] = {"RC_PARASITICS": setting, "RC_ESTIMATE": estimate}
+            environment = {"RC_PARASITICS": "platform", "RC_ESTIMATE": estimate}
+            if setting in fitted_files:
+                environment.update(RC_PARASITICS="fitted", RC_FITTED=fitted_files[setting])
+            sessions[f"{setting}_{estimate}"] = environment
     for name, environment in sessions.items():
         if not args.reuse:
             print(f"session {name}", flush=True)
@@ -135,7 +145,7 @@ def main():
         raise CorrelationError("no clock nets in the database")
     net_rows = []
     ratios = {}
-    for setting, _ in SETTINGS:
+    for setting, _ in settings:
         estimated = read_totals(os.path.join(work, f"{setting}_global_routing_nominal.spef"))
         nets = [net for net in extracted if net in estimated and min(extracted[net]) > 0 and min(estimated[net]) > 0]
         if len(nets) < 0.95 * len(extracted):
@@ -154,13 +164,13 @@ def main():
         for quantity in ("C", "R"):
             count = ratios[(group, quantity, "platform")][0]
             net_rows.append([f"{group}, {quantity}", count]
-                            + [ratios[(group, quantity, setting)][1] for setting, _ in SETTINGS])
+                            + [ratios[(group, quantity, setting)][1] for setting, _ in settings])
 
     # Worst endpoints of the sign-off's timing and of each estimate's own, and the slack of both there
     endpoint_rows = []
     signoff_order = sorted(signoff_slacks, key=signoff_slacks.get)
     for estimate, estimate_label in ESTIMATES:
-        for setting, setting_label in SETTINGS:
+        for setting, setting_label in settings:
             worst, estimate_slacks = slacks[f"{setting}_{estimate}"]
             estimate_order = sorted(estimate_slacks, key=estimate_slacks.get)
             row = [f"{estimate_label}, {setting_label}", f"{worst:+.3f}", f"{own_worst:+.3f}"]
@@ -176,7 +186,7 @@ def main():
     lines = [f"Parasitics of ``{odb}`` against the sign-off run ``{os.path.abspath(args.signoff)}``",
              "(written by scripts/rc_correlation.py)", "",
              "Per net, global-route estimate over the sign-off's nominal extraction, median (10% to 90%):", ""]
-    lines += table(["nets", "count", "setRC.tcl", "fitted"], net_rows)
+    lines += table(["nets", "count"] + [label for _, label in settings], net_rows)
     lines += ["", f"Setup at 8.2815 ns, slow corner, capacitance x1.12: worst slack (ns), and estimate minus "
                   f"sign-off (ns) over the {args.endpoints} worst endpoints of the sign-off and of the estimate:", ""]
     lines += table(["estimate, RC", "WNS estimate", "WNS sign-off", "sign-off's, median", "max",

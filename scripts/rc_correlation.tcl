@@ -1,6 +1,6 @@
 # Setup slack of every endpoint at 8.2815 ns on one kind of parasitics, for scripts/rc_correlation.py
-# RC_PARASITICS is platform (setRC.tcl), fitted (setRC.tcl, then flow/rc_fitted.tcl) or a slow-corner
-# SPEF. RC_ESTIMATE picks global_routing or placement for the first two.
+# RC_PARASITICS is platform (setRC.tcl), fitted (setRC.tcl, then RC_FITTED or flow/rc_fitted.tcl) or a
+# slow-corner SPEF. RC_ESTIMATE picks global_routing or placement for the first two.
 foreach name {RC_ODB RC_PARASITICS RC_OUT} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
@@ -31,7 +31,11 @@ close $channel
 if {$parasitics in {platform fitted}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {$parasitics eq "fitted"} {
-    source flow/rc_fitted.tcl
+    if {[info exists ::env(RC_FITTED)]} {
+      source $::env(RC_FITTED)
+    } else {
+      source flow/rc_fitted.tcl
+    }
   }
   set estimate $::env(RC_ESTIMATE)
   if {$estimate ni {global_routing placement}} {

@@ -110,7 +110,7 @@ Open, each with its reason:
 - The workload has no line with a missing row, so the power figures do not show the stopped array clocks of such lines.
 - `equiv` compares the fixed layouts with the released synthesis plus the mux, not with a fresh synthesis of the changed RTL, which maps about 3,700 cells of the arithmetic differently; `rtl` compares them with the changed RTL.
 - The fix stage is written for a change of connections on spare gates; a change that needs a spare flip-flop on a new clock or a new port is not covered by its checks.
-- The generated header of `flow/rc_fitted.tcl` names the local cache path of the release 1.1 database that the fit read. Changing it would change an input of every physical stage and rebuild the released layouts, so it stays.
+- `flow/rc_fitted.tcl` is still release 1.1's fit, with Metal2 at no resistance and a header that names the local cache path of the database that it read. `flow/rc_fit.py` now corrects the estimates' via count, stops on a layer without resistance and names its inputs by make variable and SHA-256 only, but the file is written again only on the first routed layout of the new base.
 - The clock-tree power estimate before routing (`make clock-power`) is an estimate on placement or global-route parasitics at the typical corner only.
 
 ## Layout of the repository
