@@ -40,3 +40,7 @@ rec14,"signoff --record --only bench,power of all four configurations on the new
 ph14,"signoff --only power of all four configurations with +stream_held (lines 16 to 23, no refill): 74.79 mW (clock 16.52) base, 75.30 mW (clock 16.75) at 125 MHz; corrected 79.61 and 80.18 mW",2370.72 x 1186.92,8.2815,,,,,,,,,power-1.4.rst
 rel14,"release 1.4: clean make signoff of eb993cb (no --release, goals open): SIGNOFF OPEN demura (30 passed; open: goals, 74.80 mW against 73.0), layouts byte for byte rel13",2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,11,release-1.4.rst
 rel14,"same run, fixed base: SIGNOFF OPEN demura_fix (32 passed; open: goals); 125 MHz: SIGNOFF PASS demura_eco (32) and demura_eco_fix (33) at 75.31 mW; SRAM power check open on all four (corrected 79.99 and 80.55 mW); every own check and hand-off view",2370.72 x 1186.92,8.0,+0.102,0,+0.020,none,0,909432,54.5,,release-1.4.rst
+k1,"tree stage on rel14's 4_place.odb at 4 threads with the clock gate rule: 5_cts.odb byte for byte rel14's, every gate driving one buffer",2370.72 x 1186.92,8.0,,,,,,,,,clock-leaves-1.4.rst
+k2,"finish stage on rel14's 7_route.odb at 4 threads with the clock leaf check: 943 leaves, the gen_bank[1] low tap upsized (0.411 to 0.259 ns, slow, extraction), clk_p4 leaf 0.195 ns left; flow's final figures as rel14's; run twice, same layout; router markers 0",2370.72 x 1186.92,8.2815,,,,,,909343,54.5,,clock-leaves-1.4.rst
+k3,"make rc-fit on rel14's final database with the via count corrected (Via1 0.529, Via2 1.310, Via3 1.018, Via4 1.100): no layer at zero resistance; written to the build folder only",2370.72 x 1186.92,8.2815,,,,,,,,,clock-leaves-1.4.rst
+k4,"make rc-correlation of the committed and the new fit on rel14's and rel11's final databases: new fit R per net 1.08 against 1.28, worst endpoints read 0.04 to 0.07 ns better than the committed fit",2370.72 x 1186.92,8.2815,,,,,,,,,clock-leaves-1.4.rst
