@@ -191,7 +191,7 @@ formal:
 # and any failure fails the target.
 SIGNOFF_JOBS := 5
 OWN_STEPS := scan eco-scan fourstate formal floorplan eco-floorplan endpoints parasitics premise \
-  macro-power eco-macro-power macro-power-bad-inputs reset-test reset-test-control
+  macro-power eco-macro-power macro-power-bad-inputs reset-test reset-test-control clock-leaves-bad-inputs
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
@@ -239,6 +239,10 @@ signoff-floorplan:
 
 signoff-eco-floorplan:
 	python3 scripts/check_floorplan.py --odb $(ECO_BUILD)/final.odb
+
+# The finish stage's clock leaf check passes on the final layout and fails on damaged copies of it
+signoff-clock-leaves-bad-inputs:
+	tests/clock/leaf_bad.sh $(BUILD)/final.odb $(BUILD)/final.spef
 
 # The ECO's work list, from the parasitics that the sign-off run extracted
 signoff-endpoints:

@@ -574,6 +574,24 @@ only where a wire needs them. The tap buffers drive their wires to the macros
 (up to about 650 um) with up to 0.35 ns of slew at the slow corner, against
 the macros' 0.595 ns.
 
+A clock gate drives at most 4 clock pins itself. The ``sg13g2_slgcp_1``
+comes in one size, and at the slow corner its output transition reaches the
+0.2 ns mark at about 29 fF (0.16 ns at 23 fF, 0.26 ns at 39 fF). Four
+flip-flop clock pins of 2.7 fF each and their wire within a cluster come to
+about 20 fF, eight come to 40 to 60 fF. The tree builder puts a subtree below
+every gate with two sinks or more, and the tree stage gives a 4x buffer to
+any gate that it leaves with more than 4 loads.
+
+The tree stage sizes the leaves on placement parasitics, so the finish stage
+checks every clock leaf driver (each cell that drives clock pins of
+registers, macros or gates) again on the sign-off's extraction of the routed
+layout at the slow corner. A leaf buffer over the mark is upsized, and a gate
+over it gets a buffer below it, since it cannot be upsized. A net that clocks
+only macros is held to the taps' 0.35 ns. On an extraction the typical-corner
+slew of a register clock pin is 0.60 to 0.69 times its slow-corner slew, so
+the 0.2 ns mark stays under the sign-off's 0.15 ns at the typical corner. The
+stage fails if a leaf is still over its mark after the repair.
+
 Expected, at the slow corner: a mean clock arrival at the registers of about
 2.7 ns from the ``clk`` port, the registers' arrivals spread over about
 0.5 ns (gated and free branches together), and a port skew under 0.2 ns
