@@ -371,3 +371,23 @@ clock-power:
 	  POWER_REPORT=$(BUILD)/reports/$(POWER_STAGE)_power.txt $(OPENROAD) flow/clock_power.tcl \
 	  > $(BUILD)/logs/$(POWER_STAGE)_power.log 2>&1 || { tail -20 $(BUILD)/logs/$(POWER_STAGE)_power.log; exit 1; }
 	@cat $(BUILD)/reports/$(POWER_STAGE)_power.txt
+
+# Workload power estimate of one stage's database before routing, with the activity of a gate-level run of the
+# synthesized netlist on the testbench's workload window. POWER_STAGE picks the database and its parasitics
+# (4_place and 5_cts placement, 6_grt global route); POWER_SPEF reads an extraction instead. POWER_NETLIST,
+# POWER_ODB and POWER_ESTIMATE (the output folder) may name another build; POWER_PERIOD is 8.2815 or 8.0.
+POWER_PERIOD ?= 8.2815
+POWER_NETLIST ?= $(BUILD)/1_synth.v
+POWER_ODB ?= $(BUILD)/$(POWER_STAGE).odb
+POWER_SPEF ?=
+POWER_CONFIG ?= $(if $(filter 8.0 8,$(POWER_PERIOD)),signoff/demura_eco.toml,signoff/demura.toml)
+POWER_ESTIMATE ?= $(BUILD)/power_estimate
+POWER_THREADS ?= 4
+POWER_WORKLOAD := $(POWER_ESTIMATE)/activity_$(POWER_PERIOD)
+POWER_RESULT := $(POWER_ESTIMATE)/$(POWER_STAGE)_$(POWER_PERIOD)
+.PHONY: power-activity
+power-activity: $(POWER_WORKLOAD)/activity.tcl
+
+$(POWER_WORKLOAD)/activity.tcl: $(POWER_NETLIST) tb/demura_tb.sv flow/workload_main.cpp flow/workload_activity.sh \
+  scripts/saif_activity.py
+	THREADS=$(POWER_THREADS) flow/workload_activity.sh $(POWER_NETLIST) $(POWER_PERIOD) $(POWER_WORKLOAD) $(POWER_ESTIMATE)/sim
