@@ -385,9 +385,24 @@ POWER_ESTIMATE ?= $(BUILD)/power_estimate
 POWER_THREADS ?= 4
 POWER_WORKLOAD := $(POWER_ESTIMATE)/activity_$(POWER_PERIOD)
 POWER_RESULT := $(POWER_ESTIMATE)/$(POWER_STAGE)_$(POWER_PERIOD)
-.PHONY: power-activity
+.PHONY: power-activity power-estimate
 power-activity: $(POWER_WORKLOAD)/activity.tcl
 
 $(POWER_WORKLOAD)/activity.tcl: $(POWER_NETLIST) tb/demura_tb.sv flow/workload_main.cpp flow/workload_activity.sh \
   scripts/saif_activity.py
 	THREADS=$(POWER_THREADS) flow/workload_activity.sh $(POWER_NETLIST) $(POWER_PERIOD) $(POWER_WORKLOAD) $(POWER_ESTIMATE)/sim
+
+power-estimate: $(POWER_WORKLOAD)/activity.tcl
+	rm -rf $(POWER_RESULT)
+	mkdir -p $(POWER_RESULT)/power
+	PERIOD=$(POWER_PERIOD) POWER_ODB=$(POWER_ODB) POWER_ACTIVITY=$(POWER_WORKLOAD)/activity.tcl POWER_OUT=$(POWER_RESULT) \
+	  POWER_PARASITICS=$(or $(POWER_SPEF),$(if $(filter 4_place 5_cts,$(POWER_STAGE)),placement,global_routing)) \
+	  openroad -exit -no_init -threads $(POWER_THREADS) flow/power_estimate.tcl > $(POWER_RESULT)/estimate.log 2>&1 \
+	  || { tail -25 $(POWER_RESULT)/estimate.log; exit 1; }
+	ln -sfn $(abspath $(POWER_WORKLOAD)) $(POWER_RESULT)/activity
+	ln -sfn $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(POWER_RESULT)/power/macro0.lib
+	ln -sfn $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib $(POWER_RESULT)/power/macro1.lib
+	$(MACRO_POWER) $(POWER_RESULT) --config $(POWER_CONFIG) --report > $(POWER_RESULT)/macro_power.txt \
+	  || { cat $(POWER_RESULT)/macro_power.txt; exit 1; }
+	@cat $(POWER_RESULT)/estimate.txt
+	@grep -E '^(FIGURE (computed_macro|corrected)_power_mw|REPORT)' $(POWER_RESULT)/macro_power.txt

@@ -5,36 +5,12 @@
 # Clock-tree cells may be new or renamed since that run: each pin of one takes the activity of its tree's
 # root, the clock port or the clock gate's output (as annotated). Typical corner only, so every figure is an
 # estimate; the sign-off's power check is the judge.
-set design_input $::env(POWER_ODB)
-foreach name {POWER_ACTIVITY POWER_PARASITICS POWER_REPORT} {
+foreach name {POWER_ACTIVITY POWER_REPORT} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
 }
-read_liberty $::env(STDCELL_TYP_LIB)
-foreach lib $::env(SRAM_TYP_LIBS) {
-  read_liberty $lib
-}
-read_db $design_input
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file dirname [info script]]/rc_fitted.tcl
-set ::env(PERIOD) [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 8.2815}]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-set parasitics $::env(POWER_PARASITICS)
-if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  if {$parasitics eq "global_routing"} {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-Metal5 0.15
-    global_route -allow_congestion
-  }
-  estimate_parasitics -$parasitics
-} else {
-  read_spef $parasitics
-}
+source [file dirname [info script]]/power_setup.tcl
 
 # Activity by pin name, with '.' between instance and pin
 set channel [open $::env(POWER_ACTIVITY)]
@@ -64,49 +40,8 @@ foreach port [get_ports *] {
   }
 }
 
-# Clock trees from each port, through buffers, inverters and clock gates; a gate's output starts a new root
-set block [ord::get_db_block]
-set tree [dict create]
-set roots {}
-foreach port {clk apb_pclk} {
-  lappend roots [list [$block findNet $port] $activity($port)]
-}
-set unnamed 0
-while {[llength $roots] > 0} {
-  set roots [lassign $roots entry]
-  lassign $entry net root_activity
-  foreach sink [$net getITerms] {
-    set inst [$sink getInst]
-    set master [[$inst getMaster] getName]
-    set key [string map {\\ {}} [$inst getName]]
-    if {![$sink isInputSignal] || [dict exists $tree $key]} {
-      continue
-    }
-    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match sg13g2_*lgcp_* $master]} {
-      dict set tree $key $master
-      set output_activity $root_activity
-      if {[string match sg13g2_*lgcp_* $master]} {
-        set output_activity $activity([string map {\\ {}} [$inst getName]].GCLK)
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
-          continue
-        }
-        # A gate's enable keeps its own activity; every other pin of a tree cell takes its root's, since a
-        # new tree may reuse an old cell's name on another branch
-        if {[string match sg13g2_*lgcp_* $master] && ![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
-          continue
-        }
-        set value [expr {[$iterm isOutputSignal] ? $output_activity : $root_activity}]
-        sta::set_power_pin_activity [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] {*}$value
-        incr unnamed
-        if {[$iterm isOutputSignal]} {
-          lappend roots [list [$iterm getNet] $output_activity]
-        }
-      }
-    }
-  }
-}
+# Clock trees from their roots
+lassign [set_clock_tree_activity activity] tree unnamed
 
 # Power by instance: all, and the clock trees by master
 set scene [sta::cmd_scene]
