@@ -385,7 +385,7 @@ POWER_ESTIMATE ?= $(BUILD)/power_estimate
 POWER_THREADS ?= 4
 POWER_WORKLOAD := $(POWER_ESTIMATE)/activity_$(POWER_PERIOD)
 POWER_RESULT := $(POWER_ESTIMATE)/$(POWER_STAGE)_$(POWER_PERIOD)
-.PHONY: power-activity power-estimate
+.PHONY: power-activity power-estimate power-estimate-bad
 power-activity: $(POWER_WORKLOAD)/activity.tcl
 
 $(POWER_WORKLOAD)/activity.tcl: $(POWER_NETLIST) tb/demura_tb.sv flow/workload_main.cpp flow/workload_activity.sh \
@@ -406,3 +406,8 @@ power-estimate: $(POWER_WORKLOAD)/activity.tcl
 	  || { cat $(POWER_RESULT)/macro_power.txt; exit 1; }
 	@cat $(POWER_RESULT)/estimate.txt
 	@grep -E '^(FIGURE (computed_macro|corrected)_power_mw|REPORT)' $(POWER_RESULT)/macro_power.txt
+
+# The estimate on bad inputs, with the database and activity of the settings above at 8.2815 ns
+power-estimate-bad:
+	$(MAKE) power-activity POWER_PERIOD=8.2815
+	tests/power/estimate_bad.sh $(POWER_ODB) $(POWER_NETLIST) $(POWER_ESTIMATE) $(POWER_ESTIMATE)/bad

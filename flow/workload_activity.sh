@@ -18,7 +18,7 @@ threads=${THREADS:-4}
 bench=$root/tb/demura_tb.sv
 
 fail() {
-  echo "FAIL workload activity: $*"
+  echo "FAIL workload activity: $*" >&2
   exit 1
 }
 
@@ -113,7 +113,7 @@ figures() {
   local log=$1
   grep -q 'BENCH FAIL\|^%Error\|^ERROR' "$log" && fail "the bench failed, see $log"
   [ "$(grep -v -E '^- |\$finish' "$log" | tail -n 1)" = "BENCH PASS" ] || fail "no BENCH PASS at the end of $log"
-  grep '^FIGURE ' "$log"
+  grep '^FIGURE ' "$log" || true
 }
 
 # First run: the window
