@@ -40,3 +40,5 @@ rec14,"signoff --record --only bench,power of all four configurations on the new
 ph14,"signoff --only power of all four configurations with +stream_held (lines 16 to 23, no refill): 74.79 mW (clock 16.52) base, 75.30 mW (clock 16.75) at 125 MHz; corrected 79.61 and 80.18 mW",2370.72 x 1186.92,8.2815,,,,,,,,,power-1.4.rst
 rel14,"release 1.4: clean make signoff of eb993cb (no --release, goals open): SIGNOFF OPEN demura (30 passed; open: goals, 74.80 mW against 73.0), layouts byte for byte rel13",2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,11,release-1.4.rst
 rel14,"same run, fixed base: SIGNOFF OPEN demura_fix (32 passed; open: goals); 125 MHz: SIGNOFF PASS demura_eco (32) and demura_eco_fix (33) at 75.31 mW; SRAM power check open on all four (corrected 79.99 and 80.55 mW); every own check and hand-off view",2370.72 x 1186.92,8.0,+0.102,0,+0.020,none,0,909432,54.5,,release-1.4.rst
+est14,"make power-estimate on release 1.4's layouts with the workload activity of its synthesized netlist (same figures as the sign-off's activity): 5_cts 75.29 mW (clock 16.64), 6_grt 76.64 (16.89), final with the sign-off's extraction 74.67 (16.52) against rel14's 74.80 (16.52); corrected 80.48, 81.83, 79.87 against 79.99",2370.72 x 1186.92,8.2815,,,,,,,,,estimate-rel14.rst
+est14,"same run, 125 MHz revision with its own activity: 5_cts 75.79 mW (clock 16.87), 6_grt 77.15 (17.13), ECO final with the sign-off's extraction 75.18 (16.75) against rel14's 75.31 (16.75); corrected 81.03, 82.39, 80.42 against 80.55",2370.72 x 1186.92,8.0,,,,,,,,,estimate-rel14.rst

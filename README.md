@@ -112,6 +112,7 @@ Open, each with its reason:
 - The fix stage is written for a change of connections on spare gates; a change that needs a spare flip-flop on a new clock or a new port is not covered by its checks.
 - The generated header of `flow/rc_fitted.tcl` names the local cache path of the release 1.1 database that the fit read. Changing it would change an input of every physical stage and rebuild the released layouts, so it stays.
 - The clock-tree power estimate before routing (`make clock-power`) is an estimate on placement or global-route parasitics at the typical corner only.
+- The workload power estimate before routing (`make power-estimate`) reads high by its wire estimates: on release 1.4 by 0.49 mW at `5_cts` and 1.84 mW at `6_grt` in total and corrected total, and by 0.11 and 0.37 mW in clock power, at both periods. Its activity, from the workload on the synthesized netlist, gives the sign-off's figures on the same database. The error was measured on 1.4's gates and wire RC only (`runs/estimate-rel14.rst`).
 
 ## Layout of the repository
 
@@ -145,4 +146,4 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - the model's unit tests and the four-state reset simulation,
 - `tests/bench/premise.sh` on the bench that the first step built (the workload's premise checks must fail on a short stream, with their own messages), and `tests/power/bad_inputs.sh` (the SRAM power check must fail on eight damaged inputs).
 
-`make signoff` rebuilds the base to GDS (with the post-route repair on the sign-off's extraction in its finish stage), runs the base's sign-off while the ECO rounds (`make eco`) and the metal-only fix of both revisions (`make fix`) run, then the sign-off command on the other three revisions side by side, then the project's own checks on all four final layouts (scan shift through every chain, four-state reset simulation of both RTLs, floorplan and utilization check, the ECO's extraction against the sign-off's, the fix stage's checks on bad inputs, that every input of a released stage equals release 1.2's, that the fixed layouts equal release 1.3's, the premise checks on both benches, and the SRAM power check on all four sign-offs with its bad inputs), and writes the hand-off views of all four revisions (`make handoff-all`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make fix` (the fixed revisions in `build/demura_fix` and `build/demura_eco_fix`, from the released final databases), `make bench`, `make early`, `make scan`, `make handoff`, `make clock-power` (an estimate of the workload power of one stage's database, from a sign-off run's activity, for ranking clock trees before routing), `make rc-fit` (fits the flow's wire RC to a sign-off run's extraction of a routed database and rewrites `flow/rc_fitted.tcl`) and `make rc-correlation` (the estimates against a sign-off run's extraction and slack on a routed database) and `make power-held` (each revision's power with the knot stream held off, a sign-off power run of its own in `build/power_held/`). The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
+`make signoff` rebuilds the base to GDS (with the post-route repair on the sign-off's extraction in its finish stage), runs the base's sign-off while the ECO rounds (`make eco`) and the metal-only fix of both revisions (`make fix`) run, then the sign-off command on the other three revisions side by side, then the project's own checks on all four final layouts (scan shift through every chain, four-state reset simulation of both RTLs, floorplan and utilization check, the ECO's extraction against the sign-off's, the fix stage's checks on bad inputs, that every input of a released stage equals release 1.2's, that the fixed layouts equal release 1.3's, the premise checks on both benches, and the SRAM power check on all four sign-offs with its bad inputs), and writes the hand-off views of all four revisions (`make handoff-all`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make fix` (the fixed revisions in `build/demura_fix` and `build/demura_eco_fix`, from the released final databases), `make bench`, `make early`, `make scan`, `make handoff`, `make clock-power` (an estimate of the workload power of one stage's database, from a sign-off run's activity, for ranking clock trees before routing), `make power-estimate` (the workload power of one stage's database before routing, `POWER_STAGE=5_cts` or `6_grt`, with activity from a gate-level run of the workload on the synthesized netlist, failing on any register or clock gate that the run does not name; `POWER_NETLIST`, `POWER_ODB`, `POWER_ESTIMATE` and `POWER_PERIOD` point it at any build, and `make power-estimate-bad` shows it failing on bad inputs), `make rc-fit` (fits the flow's wire RC to a sign-off run's extraction of a routed database and rewrites `flow/rc_fitted.tcl`) and `make rc-correlation` (the estimates against a sign-off run's extraction and slack on a routed database) and `make power-held` (each revision's power with the knot stream held off, a sign-off power run of its own in `build/power_held/`). The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
