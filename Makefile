@@ -374,8 +374,9 @@ clock-power:
 
 # Workload power estimate of one stage's database before routing, with the activity of a gate-level run of the
 # synthesized netlist on the testbench's workload window. POWER_STAGE picks the database and its parasitics
-# (4_place and 5_cts placement, 6_grt global route); POWER_SPEF reads an extraction instead. POWER_NETLIST,
-# POWER_ODB and POWER_ESTIMATE (the output folder) may name another build; POWER_PERIOD is 8.2815 or 8.0.
+# (5_cts placement, 6_grt global route; 4_place has no clock tree and reads far high); POWER_SPEF reads an
+# extraction instead. POWER_NETLIST, POWER_ODB and POWER_ESTIMATE (the output folder) may name another build;
+# POWER_PERIOD is 8.2815 or 8.0.
 POWER_PERIOD ?= 8.2815
 POWER_NETLIST ?= $(BUILD)/1_synth.v
 POWER_ODB ?= $(BUILD)/$(POWER_STAGE).odb

@@ -58,16 +58,15 @@ sign-off counted on the final netlist. Of the 185,333 pins that both name,
 all but 297 agree within 0.1% in density and 0.001 in duty, at both periods.
 The 297 are the 290 swapped inputs and 7 scan outputs, which the scan chains
 drive only in the final netlist. In power the two activities give the same
-figures to 0.1 uW on the same database (flow/power_estimate.tcl with each
-table):
+figures to 0.1 uW on the same database (``flow/power_estimate.tcl`` with
+each table, mW):
 
 ==================  ==============  ===============
 database            this activity   sign-off's
 ==================  ==============  ===============
 5_cts, placement    75.2881         75.2881
 6_grt, global       76.6404         76.6404
-final, sign-off's   74.6722         74.6722
-SPEF
+final, SPEF         74.6722         74.6722
 ==================  ==============  ===============
 
 The error below is therefore the parasitics' and the set-up's, not the
