@@ -111,7 +111,7 @@ combinational groups agree to 0.001 mW, so the groups are the sign-off's
 timer's report). The sequential group reads 0.11 mW low at the capture
 registers of the SRAM outputs and the macros 0.02 mW low: the sign-off reads
 its own copy of the SRAM Liberty, whose ``A_DOUT`` arcs differ from the
-kit's in ``timing_type``, and so gets other slews on those nets. The SRAMs
+kit's in ``timing_type``, which we take to give other slews on those nets. The SRAMs
 computed from the accesses give 6.743 mW against the sign-off's 6.759 mW for
 the same reason.
 
@@ -122,9 +122,8 @@ combinational logic, and 0.37 mW of clock power. Both errors are the same at
 the two periods to 0.01 mW. Release 1.1's global-route estimate read 2.8 mW
 high on another tree and wire RC.
 
-The database at ``4_place`` has no clock tree, so each flip-flop sees the
-slew of one net with 5,400 sinks. It read 110.93 mW with 2.35 mW of clock
-power and is of no use for power.
+The database at ``4_place`` has no clock tree. It read 110.93 mW, 83.69 mW
+of it in the flip-flops and 2.35 mW in the clock, and is of no use for power.
 
 Error to apply
 --------------
