@@ -332,3 +332,44 @@ clock-power:
 	  POWER_REPORT=$(BUILD)/reports/$(POWER_STAGE)_power.txt $(OPENROAD) flow/clock_power.tcl \
 	  > $(BUILD)/logs/$(POWER_STAGE)_power.log 2>&1 || { tail -20 $(BUILD)/logs/$(POWER_STAGE)_power.log; exit 1; }
 	@cat $(BUILD)/reports/$(POWER_STAGE)_power.txt
+
+# Workload power estimate of one stage's database before routing, with the activity of a gate-level run of the
+# synthesized netlist on the testbench's workload window. POWER_STAGE picks the database and its parasitics
+# (5_cts placement, 6_grt global route; 4_place has no clock tree and reads far high); POWER_SPEF reads an
+# extraction instead. POWER_NETLIST, POWER_ODB and POWER_ESTIMATE (the output folder) may name another build;
+# POWER_PERIOD is 8.2815 or 8.0.
+POWER_PERIOD ?= 8.2815
+POWER_NETLIST ?= $(BUILD)/1_synth.v
+POWER_ODB ?= $(BUILD)/$(POWER_STAGE).odb
+POWER_SPEF ?=
+POWER_CONFIG ?= $(if $(filter 8.0 8,$(POWER_PERIOD)),signoff/demura_eco.toml,signoff/demura.toml)
+POWER_ESTIMATE ?= $(BUILD)/power_estimate
+POWER_THREADS ?= 4
+POWER_WORKLOAD := $(POWER_ESTIMATE)/activity_$(POWER_PERIOD)
+POWER_RESULT := $(POWER_ESTIMATE)/$(POWER_STAGE)_$(POWER_PERIOD)
+.PHONY: power-activity power-estimate power-estimate-bad
+power-activity: $(POWER_WORKLOAD)/activity.tcl
+
+$(POWER_WORKLOAD)/activity.tcl: $(POWER_NETLIST) tb/demura_tb.sv flow/workload_main.cpp flow/workload_activity.sh \
+  scripts/saif_activity.py
+	THREADS=$(POWER_THREADS) flow/workload_activity.sh $(POWER_NETLIST) $(POWER_PERIOD) $(POWER_WORKLOAD) $(POWER_ESTIMATE)/sim
+
+power-estimate: $(POWER_WORKLOAD)/activity.tcl
+	rm -rf $(POWER_RESULT)
+	mkdir -p $(POWER_RESULT)/power
+	PERIOD=$(POWER_PERIOD) POWER_ODB=$(POWER_ODB) POWER_ACTIVITY=$(POWER_WORKLOAD)/activity.tcl POWER_OUT=$(POWER_RESULT) \
+	  POWER_PARASITICS=$(or $(POWER_SPEF),$(if $(filter 4_place 5_cts,$(POWER_STAGE)),placement,global_routing)) \
+	  openroad -exit -no_init -threads $(POWER_THREADS) flow/power_estimate.tcl > $(POWER_RESULT)/estimate.log 2>&1 \
+	  || { tail -25 $(POWER_RESULT)/estimate.log; exit 1; }
+	ln -sfn $(abspath $(POWER_WORKLOAD)) $(POWER_RESULT)/activity
+	ln -sfn $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(POWER_RESULT)/power/macro0.lib
+	ln -sfn $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib $(POWER_RESULT)/power/macro1.lib
+	$(MACRO_POWER) $(POWER_RESULT) --config $(POWER_CONFIG) --report > $(POWER_RESULT)/macro_power.txt \
+	  || { cat $(POWER_RESULT)/macro_power.txt; exit 1; }
+	@cat $(POWER_RESULT)/estimate.txt
+	@grep -E '^(FIGURE (computed_macro|corrected)_power_mw|REPORT)' $(POWER_RESULT)/macro_power.txt
+
+# The estimate on bad inputs, with the database and activity of the settings above at 8.2815 ns
+power-estimate-bad:
+	$(MAKE) power-activity POWER_PERIOD=8.2815
+	tests/power/estimate_bad.sh $(POWER_ODB) $(POWER_NETLIST) $(POWER_ESTIMATE) $(POWER_ESTIMATE)/bad

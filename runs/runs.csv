@@ -45,3 +45,5 @@ k1,"tree stage on rel14's 4_place.odb at 4 threads with the clock gate rule: 5_c
 k2,"finish stage on rel14's 7_route.odb at 4 threads with the clock leaf check: 943 leaves, the gen_bank[1] low tap upsized (0.411 to 0.259 ns, slow, extraction), clk_p4 leaf 0.195 ns left; flow's final figures as rel14's; run twice, same layout; router markers 0",2370.72 x 1186.92,8.2815,,,,,,909343,54.5,,clock-leaves-1.4.rst
 k3,"make rc-fit on rel14's final database with the via count corrected (Via1 0.529, Via2 1.310, Via3 1.018, Via4 1.100): no layer at zero resistance; written to the build folder only",2370.72 x 1186.92,8.2815,,,,,,,,,clock-leaves-1.4.rst
 k4,"make rc-correlation of the committed and the new fit on rel14's and rel11's final databases: new fit R per net 1.08 against 1.28, worst endpoints read 0.04 to 0.07 ns better than the committed fit",2370.72 x 1186.92,8.2815,,,,,,,,,clock-leaves-1.4.rst
+est14,"make power-estimate on release 1.4's layouts with the workload activity of its synthesized netlist (same figures as the sign-off's activity): 5_cts 75.29 mW (clock 16.64), 6_grt 76.64 (16.89), final with the sign-off's extraction 74.67 (16.52) against rel14's 74.80 (16.52); corrected 80.48, 81.83, 79.87 against 79.99",2370.72 x 1186.92,8.2815,,,,,,,,,estimate-rel14.rst
+est14,"same run, 125 MHz revision with its own activity: 5_cts 75.79 mW (clock 16.87), 6_grt 77.15 (17.13), ECO final with the sign-off's extraction 75.18 (16.75) against rel14's 75.31 (16.75); corrected 81.03, 82.39, 80.42 against 80.55",2370.72 x 1186.92,8.0,,,,,,,,,estimate-rel14.rst
