@@ -6,7 +6,8 @@ module bank_miter (
   input logic [8:0]  rd_addr,
   input logic        wr_en,
   input logic [8:0]  wr_addr,
-  input logic [47:0] wr_data
+  input logic [47:0] wr_data,
+  input logic        wr_pending
 );
 
   logic bank_rst_n;
@@ -22,30 +23,34 @@ module bank_miter (
   logic [47:0] gold_rd_data;
 
   dm_bank u_gold (
-    .clk      (clk),
-    .rst_n    (bank_rst_n),
-    .rd_en    (rd_en),
-    .rd_addr  (rd_addr),
-    .rd_data  (gold_rd_data),
-    .wr_en    (wr_en),
-    .wr_addr  (wr_addr),
-    .wr_data  (wr_data),
-    .wr_ready (gold_wr_ready)
+    .clk        (clk),
+    .rst_n      (bank_rst_n),
+    .scan_en    (1'b0),
+    .rd_en      (rd_en),
+    .rd_addr    (rd_addr),
+    .rd_data    (gold_rd_data),
+    .wr_en      (wr_en),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .wr_pending (wr_pending),
+    .wr_ready   (gold_wr_ready)
   );
 
   logic        gate_wr_ready;
   logic [47:0] gate_rd_data;
 
   dm_bank_mutant u_gate (
-    .clk      (clk),
-    .rst_n    (bank_rst_n),
-    .rd_en    (rd_en),
-    .rd_addr  (rd_addr),
-    .rd_data  (gate_rd_data),
-    .wr_en    (wr_en),
-    .wr_addr  (wr_addr),
-    .wr_data  (wr_data),
-    .wr_ready (gate_wr_ready)
+    .clk        (clk),
+    .rst_n      (bank_rst_n),
+    .scan_en    (1'b0),
+    .rd_en      (rd_en),
+    .rd_addr    (rd_addr),
+    .rd_data    (gate_rd_data),
+    .wr_en      (wr_en),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .wr_pending (wr_pending),
+    .wr_ready   (gate_wr_ready)
   );
 
   // Both ports come from registers of the clk reset domain, which hold them

@@ -37,35 +37,19 @@ def loader_step(text, call, bank):
 
 
 def bank_hold_reset(text):
-    """hold_valid is never reset (dm_bank.sv:28): a plain flip-flop with the same next state."""
-    text = replace_once(text,
-                        "    if (!rst_n) begin\n      hold_valid <= 1'b0;\n      hold_addr <= '0;",
-                        "    if (!rst_n) begin\n      hold_addr <= '0;",
-                        "reset of hold_valid")
-    text = replace_once(text,
-                        "    end else if (hold_valid) begin\n      if (!rd_en) begin\n        hold_valid <= 1'b0;\n      end\n"
-                        "    end else if (wr_en && rd_en) begin\n      hold_valid <= 1'b1;\n",
-                        "    end else if (hold_valid) begin\n"
-                        "    end else if (wr_en && rd_en) begin\n",
-                        "next state of hold_valid")
-    text = replace_once(text,
-                        "  assign wr_ready = !hold_valid;\n",
+    """hold_valid is never reset (dm_bank.sv:35): a plain flip-flop with the same next state."""
+    return replace_once(text,
+                        "  always_ff @(posedge clk or negedge rst_n) begin\n"
+                        "    if (!rst_n) begin\n"
+                        "      hold_valid <= 1'b0;\n"
+                        "    end else if (hold_valid) begin\n",
                         "  always_ff @(posedge clk) begin\n"
-                        "    if (hold_valid) begin\n"
-                        "      if (!rd_en) begin\n"
-                        "        hold_valid <= 1'b0;\n"
-                        "      end\n"
-                        "    end else if (wr_en && rd_en) begin\n"
-                        "      hold_valid <= 1'b1;\n"
-                        "    end\n"
-                        "  end\n\n"
-                        "  assign wr_ready = !hold_valid;\n",
-                        "plain hold_valid flip-flop")
-    return text
+                        "    if (hold_valid) begin\n",
+                        "reset of hold_valid")
 
 
 def bank_ready(text):
-    """hold_valid stuck at 0 in '!hold_valid', in wr_ready (dm_bank.sv:44)."""
+    """hold_valid stuck at 0 in '!hold_valid', in wr_ready (dm_bank.sv:68)."""
     return replace_once(text, "  assign wr_ready = !hold_valid;", "  assign wr_ready = !1'b0;", "wr_ready")
 
 

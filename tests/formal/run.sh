@@ -25,7 +25,8 @@ mapfile -t rtl < <(jq -r '.files[]' "$root/${FORMAL_DESIGN:-design.json}" | sed 
 regfile_cuts="w:dut.commit_req w:dut.cmt_enable w:dut.cmt_bypass w:dut.cmt_levels w:dut.cmt_gaps w:dut.clear_req w:dut.clear_bits"
 
 # read_slang, drop the RTL's own assertions, cut the black boxes and the
-# given wires, and make undefined bits free
+# given wires, and make undefined bits free. Each clock gate becomes the load
+# enable of the registers behind it, and no latch of a gate may remain.
 front_end() {
   local dir=$1 top=$2 cuts=$3 defines=$4
   shift 4
@@ -36,6 +37,9 @@ front_end() {
     ${cuts:+cutpoint $cuts}
     cutpoint -blackbox
     prep -top $top
+    formalff -declockgate
+    opt_clean
+    select -assert-none t:\$dlatch
     techmap t:\$shiftx
     opt -fast
     setundef -undriven -anyseq
@@ -107,7 +111,7 @@ run_proof() {
       local mutant=bank_hold_reset
       [ $control -eq 1 ] && mutant=bank_ready
       python3 "$here/mutate.py" "$mutant" "$dir/rtl" || return 1
-      front_end "$dir" bank_miter "" "" "$root/rtl/demura_pkg.sv" "$root/rtl/dm_reset_sync.sv" \
+      front_end "$dir" bank_miter "" "" "$root/rtl/demura_pkg.sv" "$root/rtl/dm_reset_sync.sv" "$root/rtl/dm_clock_gate.sv" \
         "$root/rtl/dm_sram_512x32.sv" "$root/rtl/dm_sram_512x16.sv" "$root/rtl/dm_bank.sv" \
         "$dir/rtl/dm_bank_mutant.sv" "$here/bank_miter.sv" || return 1
       prove "$dir" bank_miter off
