@@ -158,6 +158,9 @@ run_proof() {
   esac
 }
 
+# A control passes only on a counterexample, or on the equivalence passes'
+# unproved points, so the engine's own verdict is printed with each result: a
+# time-out or an error also reads FAIL here.
 failed=0
 for name in "${proofs[@]}"; do
   start=$(date +%s)
@@ -167,7 +170,15 @@ for name in "${proofs[@]}"; do
     result=FAIL
     failed=1
   fi
-  printf "%-16s %s  %4d s  %s\n" "$name" "$result" $(( $(date +%s) - start )) "$out/$name"
+  verdict=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$out/$name/sby.log" 2>/dev/null | tail -1)
+  if [ -z "$verdict" ] && [ -f "$out/$name/equiv.log" ]; then
+    if [ $result = PASS ]; then
+      verdict=EQUIV
+    elif grep -q 'unproven \$equiv cells in .equiv_status -assert' "$out/$name/equiv.log"; then
+      verdict=UNPROVED
+    fi
+  fi
+  printf "%-16s %s  %4d s  %-9s %s\n" "$name" "$result" $(( $(date +%s) - start )) "${verdict:-ERROR}" "$out/$name"
 done
 
 exit $failed
