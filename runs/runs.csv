@@ -40,3 +40,4 @@ rec14,"signoff --record --only bench,power of all four configurations on the new
 ph14,"signoff --only power of all four configurations with +stream_held (lines 16 to 23, no refill): 74.79 mW (clock 16.52) base, 75.30 mW (clock 16.75) at 125 MHz; corrected 79.61 and 80.18 mW",2370.72 x 1186.92,8.2815,,,,,,,,,power-1.4.rst
 rel14,"release 1.4: clean make signoff of eb993cb (no --release, goals open): SIGNOFF OPEN demura (30 passed; open: goals, 74.80 mW against 73.0), layouts byte for byte rel13",2370.72 x 1186.92,8.2815,+0.124,0,+0.020,none,0,909328,54.5,11,release-1.4.rst
 rel14,"same run, fixed base: SIGNOFF OPEN demura_fix (32 passed; open: goals); 125 MHz: SIGNOFF PASS demura_eco (32) and demura_eco_fix (33) at 75.31 mW; SRAM power check open on all four (corrected 79.99 and 80.55 mW); every own check and hand-off view",2370.72 x 1186.92,8.0,+0.102,0,+0.020,none,0,909432,54.5,,release-1.4.rst
+gp1,"clock-gate proofs of f514611 against 12b363d (tests/formal/gates.sh, 92 s): banks with vertical stage (first compression trees cut, whole pair also proved as an option), gray ring, crossing, timing and loader proved by k-induction, bank alone fails after a clk reset as expected, all 11 controls fail; tests/formal/run.sh repaired: 10 of 10 pass, window_fill control times out (also on 12b363d)",,,,,,,,,,,proofs-2.0.rst

@@ -92,15 +92,15 @@ module bank_vstage (
 
   // row_select changes only at the edge that starts a line (proved in timing.sv)
   logic [19:0] row_select_last;
-  logic        running_last;
+  logic        rst_n_last;
 
   always_ff @(posedge clk) begin
     row_select_last <= row_select;
-    running_last <= rst_n;
+    rst_n_last <= rst_n;
   end
 
   always_comb begin
-    if (rst_n && running_last && row_select != row_select_last) begin
+    if (rst_n && rst_n_last && row_select != row_select_last) begin
       assume (line_start);
     end
   end

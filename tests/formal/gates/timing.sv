@@ -107,15 +107,15 @@ module timing (
 
   // row_select changes only where line_start is high, outside reset
   logic [19:0] row_select_last;
-  logic        running_last;
+  logic        rst_n_last;
 
   always_ff @(posedge clk) begin
     row_select_last <= gated_out.row_select;
-    running_last <= rst_n;
+    rst_n_last <= rst_n;
   end
 
   always_comb begin
-    if (rst_n && running_last && gated_out.row_select != row_select_last) begin
+    if (rst_n && rst_n_last && gated_out.row_select != row_select_last) begin
       assert (gated_out.line_start);
     end
   end
