@@ -178,10 +178,10 @@ fault                  change                                                   
                        before the word
 ``column_gate``        the column gate misses ``line_start``                       ``rd_addr``
 ``vstage_rest``        the vertical stage's constant row is 0                      text check
-``ring_pointer``       P8 is read from the entry after the one that the slot      ``pixel_p8``
+``ring_pointer``       P8 is read from the entry after the one that the slot       ``pixel_p8``
                        names
 ``gray_rest``          one term of the gray stage's bracket search is inverted     text check
-``staging_gate``       the staging gate never opens                               ports
+``staging_gate``       the staging gate never opens                                ports
 ``line_gate``          the line gate misses ``frame_start``                        ports
 ``row_select_frame``   ``row_select`` also loads at a frame restart                ports
 ``pending_tail``       ``wr_pending`` comes from the queue's tail                  a ``wr_en`` without ``wr_pending``
@@ -225,14 +225,27 @@ to ``_4``                                8 s
 =================  ====================  ===========  ============================================
 
 ``window_pair`` runs under ``multiclock on`` as before, and with the gates as
-enables it takes 148 s instead of 525 s.
+enables it takes 148 s instead of 525 s. With the verdict column below, the
+last run of all ten took 468 s and exited with 0::
+
+    loader_mark_0    PASS     5 s  EQUIV     build/formal/loader_mark_0
+    loader_mark_1    PASS     6 s  EQUIV     build/formal/loader_mark_1
+    loader_mark_2    PASS     5 s  EQUIV     build/formal/loader_mark_2
+    loader_mark_3    PASS     4 s  EQUIV     build/formal/loader_mark_3
+    loader_mark_4    PASS     4 s  EQUIV     build/formal/loader_mark_4
+    bank_miter       PASS     2 s  PASS      build/formal/bank_miter
+    bank_read        PASS    81 s  PASS      build/formal/bank_read
+    vstage_pair      PASS   104 s  EQUIV     build/formal/vstage_pair
+    window_fill      PASS   186 s  PASS      build/formal/window_fill
+    window_pair      PASS    71 s  PASS      build/formal/window_pair
 
 The ``window_fill`` control (a window that stops filling at three columns)
 ran into the 3,600 s time-out of abc pdr, and ``run.sh`` printed it as
 ``FAIL``, the result that a control expects. The same control on 12b363d,
 with that commit's scripts, also ran into the time-out (3,609 s), so this is
-not new. A counterexample needs four complete rows in the banks and a
-corrected line after them, more than a thousand clocks. ``run.sh`` now
+not new. A counterexample needs complete rows in the banks and a corrected
+line after them, so it is hundreds of clocks long (the ``bank_read``
+control's is 779). ``run.sh`` now
 prints the engine's own verdict beside each result (``FAIL``, ``TIMEOUT``,
 ``ERROR``, or ``EQUIV`` and ``UNPROVED`` for the equivalence passes), so
 such a case can be told apart. The control stays a listed miss.
@@ -256,3 +269,6 @@ What is not proved
 - The locked testbench and a directed test of a ``clk`` reset during a read
   were not run here.
 - The ``window_fill`` control has not been seen to fail (above).
+- Whether the sign-off's mutant draw on the new RTL still holds mutants 17,
+  96 and 104 was not checked. ``run.sh`` proves them as ``mutate.py`` now
+  writes them.
