@@ -47,3 +47,4 @@ k3,"make rc-fit on rel14's final database with the via count corrected (Via1 0.5
 k4,"make rc-correlation of the committed and the new fit on rel14's and rel11's final databases: new fit R per net 1.08 against 1.28, worst endpoints read 0.04 to 0.07 ns better than the committed fit",2370.72 x 1186.92,8.2815,,,,,,,,,clock-leaves-1.4.rst
 est14,"make power-estimate on release 1.4's layouts with the workload activity of its synthesized netlist (same figures as the sign-off's activity): 5_cts 75.29 mW (clock 16.64), 6_grt 76.64 (16.89), final with the sign-off's extraction 74.67 (16.52) against rel14's 74.80 (16.52); corrected 80.48, 81.83, 79.87 against 79.99",2370.72 x 1186.92,8.2815,,,,,,,,,estimate-rel14.rst
 est14,"same run, 125 MHz revision with its own activity: 5_cts 75.79 mW (clock 16.87), 6_grt 77.15 (17.13), ECO final with the sign-off's extraction 75.18 (16.75) against rel14's 75.31 (16.75); corrected 81.03, 82.39, 80.42 against 80.55",2370.72 x 1186.92,8.0,,,,,,,,,estimate-rel14.rst
+gp1,"clock-gate proofs of f514611 against 12b363d (tests/formal/gates.sh, 92 s): banks with vertical stage (first compression trees cut, whole pair also proved as an option), gray ring, crossing, timing and loader proved by k-induction, bank alone fails after a clk reset as expected, all 11 controls fail; tests/formal/run.sh repaired: 10 of 10 pass, window_fill control times out (also on 12b363d)",,,,,,,,,,,proofs-2.0.rst
