@@ -25,7 +25,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@$$(STAMP) $$@ $(2) -- $(3)
 endef
 
-.PHONY: all synth breakdown place early bench scan handoff model fourstate formal reset-test reset-test-control signoff-formal signoff signoff-signoff signoff-eco-signoff \
+.PHONY: all synth breakdown place early bench scan handoff model fourstate formal gate-proofs reset-test reset-test-control signoff-formal signoff signoff-signoff signoff-eco-signoff \
   signoff-scan signoff-eco-scan signoff-fourstate signoff-floorplan signoff-eco-floorplan signoff-endpoints signoff-parasitics \
   ci ci-model ci-fourstate ci-bench ci-eco-config ci-place ci-early ci-floorplan clean FORCE
 all: place
@@ -185,13 +185,19 @@ reset-test-control:
 formal:
 	tests/formal/run.sh
 
+# Each part changed by the clock gates against its ungated version of commit 12b363d, and the planted faults
+gate-proofs:
+	tests/formal/gates.sh
+	tests/formal/gates.sh --control
+
 # Whole sign-off of both revisions: the base to GDS, then its sign-off beside the ECO rounds, the sign-off
 # command on the 125 MHz revision, the project's own checks on both final layouts, and the hand-off views once
 # everything has passed. Each step runs even when an earlier one failed, its result is a line of signoff.txt,
 # and any failure fails the target.
 SIGNOFF_JOBS := 5
 OWN_STEPS := scan eco-scan fourstate formal floorplan eco-floorplan endpoints parasitics premise \
-  macro-power eco-macro-power macro-power-bad-inputs reset-test reset-test-control clock-leaves-bad-inputs
+  macro-power eco-macro-power macro-power-bad-inputs reset-test reset-test-control gate-proofs \
+  clock-leaves-bad-inputs
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
@@ -229,6 +235,8 @@ signoff-eco-scan:
 signoff-fourstate: fourstate
 
 signoff-reset-test: reset-test
+
+signoff-gate-proofs: gate-proofs
 
 signoff-reset-test-control: reset-test-control
 
@@ -281,7 +289,7 @@ power-held-%:
 	$(MACRO_POWER) build/power_held/$* --config build/power_held/$*_held.toml --report | tee build/power_held/$*/macro_power.txt
 
 # CI: each step runs even when an earlier one failed, and its result is a line of ci.txt
-CI_STEPS := model fourstate reset-test bench premise macro-power-bad-inputs eco-config place early floorplan
+CI_STEPS := model fourstate reset-test gate-proofs bench premise macro-power-bad-inputs eco-config place early floorplan
 ci:
 	@mkdir -p $(BUILD); : > $(BUILD)/ci.txt
 	@for step in $(CI_STEPS); do \
@@ -293,6 +301,8 @@ ci:
 ci-model: model
 
 ci-reset-test: reset-test
+
+ci-gate-proofs: gate-proofs
 
 # The premise checks on the bench that ci-bench built, and the macro power check on its own test case
 ci-premise:

@@ -552,6 +552,80 @@ accesses. The cases below are ways in which the power figures could mislead
      - the ``workload`` run at 8.0 ns (``workload_line_clocks`` 1408,
        ``workload_clocks`` 22,528)
 
+Clock gates and a new base (release 2.0)
+----------------------------------------
+
+Release 2.0 adds clock gates to the RTL to meet the power goals and builds a
+new base of both revisions in the frozen outline. The cases below are ways
+in which the gates could fail to save what they must, break timing or hide a
+change of function (rows R35 to R39).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R35
+     - serious
+     - The gates on groups that seldom load save about 5.9 mW where the
+       base needs 7.0 mW (79.99 to 73.0 mW corrected), and gating in
+       blanking cannot close the rest, since DE is high on 94% of the
+       window.
+     - The gray stage's pixel delay becomes a ring whose entries are clocked
+       once in seven edges, which saves while video is active. Detailed
+       routing starts only when the estimate before routing, corrected by
+       its measured error, clears both totals.
+     - the estimate before routing of each revision against both goals, and
+       the final power of both totals (run record "Power with clock gates")
+   * - R36
+     - serious
+     - A gate's clock leads its registers by 0.3 to 0.5 ns, so an enable
+       from ``knot_valid`` or from the banks' hold cone fails its gating
+       check at 125 MHz, where the ECO cannot move a gate, and a gated port
+       register loses fast-corner hold.
+     - Every enable comes from flip-flops through a few gates, the banks'
+       hold gate takes ``rd_en`` and the loader's ``head_valid`` directly,
+       the loader's queue and every port register stay on the free clock,
+       and every gating check is met at 8.0 ns in the base itself.
+     - the gating checks of every gate at 8.0 ns at both corners in the
+       base's sign-off and its run record
+   * - R37
+     - serious
+     - A miter of a bank alone against its release 1.4 version finds a false
+       difference after a reset of ``clk`` alone: the gated capture
+       register keeps 0 where the ungated one reloads the macro's last word.
+     - The banks and the vertical stage are proved together at the vertical
+       stage's outputs, with each macro changing its output only after a
+       read, and a directed test resets ``clk`` alone during a read.
+     - the gate proofs (``tests/formal/gates.sh``) and the directed reset
+       test (``tests/reset/run.sh``)
+   * - R38
+     - serious
+     - The clock power estimate reads a sign-off run's activity, which exists
+       only after routing and names no new gate, and its global-route figure
+       read 2.8 mW high in release 1.1, more than this job's margin.
+     - The estimate takes its activity from the workload on the synthesized
+       netlist, fails on a register or gate without activity, and has its
+       error measured on the release 1.4 layout against run rel14 first.
+     - the estimate's correlation on the release 1.4 layout, and its run on
+       a netlist with a gate missing from the activity, which fails
+   * - R39
+     - serious
+     - The tree stage sizes leaf drivers on placement parasitics (release
+       1.2's 134.0 ps came from a leaf read at 0.187 ns against the 0.2 ns
+       mark), and ``sg13g2_slgcp_1``, which comes in one size, adds leaves
+       that drive clusters.
+     - Gates with more than a few sinks drive a buffer, and the finish
+       stage's repair on the sign-off's extraction checks every clock leaf
+       driver and upsizes or buffers those over the mark.
+     - the slew of each clock leaf before and after the repair in the run
+       record of the clock trees, and the clock slew at the registers at
+       sign-off
+
 Surviving mutants
 -----------------
 

@@ -48,3 +48,8 @@ k4,"make rc-correlation of the committed and the new fit on rel14's and rel11's 
 est14,"make power-estimate on release 1.4's layouts with the workload activity of its synthesized netlist (same figures as the sign-off's activity): 5_cts 75.29 mW (clock 16.64), 6_grt 76.64 (16.89), final with the sign-off's extraction 74.67 (16.52) against rel14's 74.80 (16.52); corrected 80.48, 81.83, 79.87 against 79.99",2370.72 x 1186.92,8.2815,,,,,,,,,estimate-rel14.rst
 est14,"same run, 125 MHz revision with its own activity: 5_cts 75.79 mW (clock 16.87), 6_grt 77.15 (17.13), ECO final with the sign-off's extraction 75.18 (16.75) against rel14's 75.31 (16.75); corrected 81.03, 82.39, 80.42 against 80.55",2370.72 x 1186.92,8.0,,,,,,,,,estimate-rel14.rst
 gp1,"clock-gate proofs of f514611 against 12b363d (tests/formal/gates.sh, 92 s): banks with vertical stage (first compression trees cut, whole pair also proved as an option), gray ring, crossing, timing and loader proved by k-induction, bank alone fails after a clk reset as expected, all 11 controls fail; tests/formal/run.sh repaired: 10 of 10 pass, window_fill control times out (also on 12b363d)",,,,,,,,,,,proofs-2.0.rst
+s3m,"signoff --only bench,coverage,mutants on the gated RTL (779a5e2): twelve runs pass, lines 99.68%, branches 99.26%, mutants 96.7% and 90%, survivors 17, 95 and 105 (release 1.4's 17, 96 and 104)",,8.2815,,,,,,,,,power-2.0.rst
+r20a,"first layout of the gated RTL with release 1.1's wire RC, signoff --only parasitics,slack,clocks,electrical,power: 67.51 mW (clock 14.81), corrected 72.71 mW; clock slew 123.5 ps; router markers 0",2370.72 x 1186.92,8.2815,+0.297,0,+0.039,none,0,933248,55.4,0,layout-2.0.rst
+est20,"make power-estimate on r20a's 5_cts and 6_grt at both periods: base 67.95 mW (clock 14.93) at 5_cts and 69.32 at 6_grt, corrected 73.14 and 74.51; 125 MHz 68.20 and 69.57, corrected 73.44 and 74.81; less est14's errors 72.65 to 72.97 mW corrected",2370.72 x 1186.92,8.2815,,,,,,,,,power-2.0.rst
+rcf20,"make rc-fit on r20a's final database and sign-off extraction, vias corrected (Via1 0.526, Via2 1.311, Via3 1.008, Via4 1.121), Metal2 0.535 ohm/um; make rc-correlation: global-route WNS +0.216 against the sign-off's +0.297 (+0.074 with 1.1's fit)",2370.72 x 1186.92,8.2815,,,,,,,,,layout-2.0.rst
+est20b,"make power-estimate on the base built with the new fit, 5_cts: 67.80 mW (clock 14.97), corrected 72.99 at 8.2815 ns; 68.05 and 73.29 mW at 8.0 ns; about 72.50 and 72.80 mW corrected less the error",2370.72 x 1186.92,8.2815,,,,,,,,,power-2.0.rst

@@ -52,8 +52,8 @@ FAULTS = {
     # the line state is not clocked at a frame restart
     "line_gate": ("dm_timing.sv", ".enable      (hsync_start || frame_start),", ".enable      (hsync_start),"),
     # row_select also loads at a frame restart, without a line start
-    "row_select_frame": ("dm_timing.sv", "    end else if (frame_start) begin\n      line_count <= '0;\n      interval <= '0;\n",
-                         "    end else if (frame_start) begin\n      line_count <= '0;\n      interval <= '0;\n      row_select <= next_select;\n"),
+    "row_select_frame": ("dm_timing.sv", "      line_count <= '0;\n      interval <= '0;\n    end\n",
+                         "      line_count <= '0;\n      interval <= '0;\n      row_select <= next_select;\n    end\n"),
     # wr_pending from the queue's tail, so a write can come without it
     "pending_tail": ("dm_loader.sv", "assign wr_pending = head_valid;", "assign wr_pending = tail_valid;"),
     # the write address from the tail of the queue

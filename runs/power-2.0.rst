@@ -1,0 +1,119 @@
+Power with clock gates (release 2.0)
+====================================
+
+Release 1.4 measured the block's power on a window of 16 whole lines with
+the knot table streaming in, and missed both goals: the base took 74.80 mW
+as the sign-off counts it and 79.99 mW with the SRAMs' accesses counted,
+against 73.0 mW, and the 125 MHz revision 75.31 and 80.55 mW against
+75.6 mW (run record "Power on a streaming window"). Release 2.0 adds 27
+clock gates to the RTL and rebuilds the gray stage's pixel delay as a ring,
+as the specification's section "Clock gates for power" describes, and builds
+a new base from it. The workload, the window and the goals are unchanged.
+
+Gates
+-----
+
+The new gates stop 1,499 flip-flops of the free-running ``clk`` whenever
+they do not load: the banks' holding registers (285) and capture registers
+(200), the configuration crossing's three copies (348), the video timing's
+line state (43), the vertical stage's column address (19) and the pixel
+ring (420 in seven entries, each clocked once in seven edges while video is
+active). Every enable comes from flip-flops through at most two gates, and
+no port register and no part of the loader's queue is gated. Synthesis gives
+42 ``sg13g2_slgcp_1`` (15 before), 5,335 flip-flops (12 more: the ring's
+pointer and each bank's ``read_done``) and 56,316 cells without buffers and
+ties, 279 more than release 1.4, mostly the ring's read multiplexer.
+
+Estimate before routing
+-----------------------
+
+``make power-estimate`` (run record "Power estimate before routing,
+measured on release 1.4") takes its activity from the locked testbench's
+workload on the synthesized netlist and reads the tree stage's or global
+route's database. On release 1.4's layout it read 0.49 mW high at the tree
+stage and 1.84 mW high at global route, in the total and the corrected
+total alike, and 0.11 and 0.37 mW high in clock power. Those errors were
+taken off before any decision.
+
+Run est20 read the first layout of the gated RTL, built with release 1.1's
+wire RC, typical corner, mW:
+
+=====================  ========  =========  =====  ==========  =====================
+database and period    estimate  corrected  clock  less error  corrected, less error
+=====================  ========  =========  =====  ==========  =====================
+5_cts, 8.2815 ns       67.95     73.14      14.93  67.46       72.65
+6_grt, 8.2815 ns       69.32     74.51      15.19  67.48       72.67
+5_cts, 8.0 ns          68.20     73.44      15.10  67.71       72.95
+6_grt, 8.0 ns          69.57     74.81      15.36  67.73       72.97
+=====================  ========  =========  =====  ==========  =====================
+
+Both revisions cleared both goals once corrected (73.0 mW at the base and
+75.6 mW at 125 MHz), the base by 0.35 mW on the corrected total, so the
+layout was routed. The sign-off's power check on it (run r20a, only the
+parasitics, timing and power groups) gave 67.51 mW, clock 14.81 mW, and
+72.71 mW corrected with the SRAMs at 6.76 mW from their accesses. The
+estimate at the tree stage, less its error, had read 67.46 mW, 0.05 mW
+low, and the one at global route 67.48 mW.
+
+The base that follows was built with the wire RC fitted on r20a. Its
+estimate at the tree stage (run est20b) read 67.80 mW (clock 14.97 mW) and
+72.99 mW corrected at 8.2815 ns, and 68.05 and 73.29 mW at 8.0 ns, so about
+72.50 and 72.80 mW corrected once the error is taken off. Routing went on.
+
+Where the power went
+--------------------
+
+``scripts/power_breakdown.py`` on run rel14's and run r20a's sign-off
+reports, base revision, mW, typical corner:
+
+========================================  ==========  ==========  ==========
+unit                                      1.4, rel14   2.0, r20a      change
+========================================  ==========  ==========  ==========
+knot loader                                    0.984       0.973      -0.011
+bank 0 logic                                   0.543       0.116      -0.427
+bank 1 logic                                   0.524       0.100      -0.424
+bank 2 logic                                   0.576       0.194      -0.382
+bank 3 logic                                   0.588       0.187      -0.401
+bank 4 logic                                   0.577       0.197      -0.380
+bank 0 macros                                  0.150       0.150      +0.000
+bank 1 macros                                  0.150       0.150      +0.000
+bank 2 macros                                  0.422       0.421      -0.001
+bank 3 macros                                  0.421       0.421      +0.000
+bank 4 macros                                  0.421       0.422      +0.001
+vertical stage                                 2.581       2.538      -0.043
+window                                         1.680       1.566      -0.114
+video timing and sync delay line               0.940       0.755      -0.185
+horizontal array                              20.558      20.612      +0.054
+gray stage                                    16.413      14.088      -2.325
+apply and clip                                 0.786       0.983      +0.197
+register file and configuration crossing       2.496       0.683      -1.813
+reset synchronizers                            0.015       0.015      +0.000
+clock trees                                   16.446      14.643      -1.803
+spare cells                                    0.423       0.417      -0.006
+flow: repair buffers                           6.683       7.561      +0.878
+flow: hold buffers                             0.311       0.210      -0.101
+flow: port buffers                             0.104       0.111      +0.007
+total                                         74.796      67.514      -7.282
+========================================  ==========  ==========  ==========
+
+The banks saved 2.0 mW (2.3 planned), the crossing 1.8 mW (1.8 planned),
+the gray stage 2.3 mW (about 2.5 planned) and the clock trees 1.8 mW
+(about 2 planned, from the subtrees that now rest). Part of the ring's saving goes back
+into wires: the ring sits near the pixel input, so its output crosses the
+core to the apply stage on repeaters, where the shift register carried each
+pair across in seven short hops. The repair buffers rose by 0.88 mW and the
+apply stage's inputs by 0.20 mW. The tree has 99 of the builder's delay
+buffers against 39 (1.28 against 0.49 mW in the estimate), which balance
+the new gated subtrees against the free branches.
+
+Candidates left
+---------------
+
+``scripts/gating_candidates.py`` on run r20a's report and the locked
+testbench's workload: of the flip-flops on the free-running ``clk``, 146 in
+22 groups have a load enable (0.72 mW, of which gates would save 0.08 mW),
+332 in 36 groups load on every edge (2.18 mW: the pixel input and output
+registers, P1, the loader's row state, the sync delay line, the gates'
+enables and the synchronizers), and 75 are spares (0.42 mW). Release 1.4
+had 1,848 flip-flops on ``clk`` with 10.91 mW. What is left is the
+loader's queue, which stays on the free clock by rule, and single bits.

@@ -24,7 +24,15 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
-**Release 2.0 is in progress** on main. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals. The rule of release 1.3 (a line with a knot row that is not valid passes unchanged) is now in the RTL (`rtl/dm_timing.sv`), the testbench is the specification's locked one (release 1.4's with the rule), and the two faults of the rule (`tests/faults/fix_*.patch`) are planted in both revisions' configurations. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is built and signed off, no layout of main is signed off, and the figures below are those of the releases named.
+**Release 2.0 is in progress** on main and is **not signed off**. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals. What stands so far:
+
+- The rule of release 1.3 (a line with a knot row that is not valid passes unchanged) is in the RTL (`rtl/dm_timing.sv`), the testbench is the specification's locked one (release 1.4's with the rule), and the two faults of the rule (`tests/faults/fix_*.patch`) are planted in both revisions' configurations.
+- 27 new clock gates stop 1,499 flip-flops of `clk` when they do not load, and the gray stage's pixel delay is a ring of seven entries, each clocked once in seven edges (the specification's section "Clock gates for power", with the decision on every gating candidate of release 1.4). The locked testbench passes all twelve runs, with 99.68% of lines and 99.26% of branches covered and mutants caught at 96.7% and 90%, the same three survivors (now numbered 17, 95 and 105) still proved redundant by `tests/formal/run.sh` (run s3m).
+- Each changed part is proved equal to its ungated version of commit 12b363d by k-induction, the five banks with the vertical stage together (`make gate-proofs`, run gp1, `runs/proofs-2.0.rst`), and a reset of `clk` alone during a bank read leaves every output as the ungated RTL gives it (`make reset-test`, run rs20, `runs/reset-2.0.rst`). Both run in CI and `make signoff`, each with its planted faults.
+- The power estimate before routing takes its activity from the workload on the synthesized netlist (`make power-estimate`), and reads 0.49 mW high at the tree stage on release 1.4's layout (run est14, `runs/estimate-rel14.rst`). On the new RTL's first routed layout (run r20a) the sign-off's power check gave 67.51 mW (clock 14.81 mW) and 72.71 mW corrected, against 73.0 mW, where the estimate at the tree stage had read 67.95 mW (run est20, `runs/power-2.0.rst`).
+- The flow's wire RC is fitted again on that layout, with every layer given a resistance and the estimates' via count corrected (`flow/rc_fitted.tcl`, run rcf20), and the finish stage checks and repairs every clock leaf driver on the sign-off's extraction (`runs/clock-leaves-1.4.rst`).
+
+Open for release 2.0: the base built with the new fit (detailed routing started once its estimate at the tree stage cleared both goals), its sign-off, the 125 MHz revision by ECO rounds, the record and release runs, the hand-off views and the released checksums. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is signed off, the figures below are those of the releases named.
 
 **Release 1.4** is commit eb993cb and is **not signed off**: each revision misses its total power goal on the new window, the base revisions by the sign-off's total and by the corrected one, the 125 MHz revisions by the corrected one. Run rel14, one clean `make signoff` of eb993cb from an empty build folder without `--release` (`runs/release-1.4.rst`), gave SIGNOFF OPEN for the base and the fixed base (open: the power goal) and SIGNOFF PASS for both 125 MHz revisions, passed every own check with the SRAM power check open on all four, and wrote every hand-off view. The four layouts are those of release 1.3, checked byte for byte (`eco/fix/released.sha256`, `signoff/fixed_layouts.sha256`), and every other target of release 1.3 stands. Power is now taken on a window of 16 whole lines, from the prefetch of line 16 to that of line 32, in which rows 5 and 6 of the knot table stream in at the nominal rate of the chip's flash loader (one word every 24 clocks), with DE high on 1280 clocks of each line (the specification's section "Power workload"). The 125 MHz revisions run their panel's 1408-clock lines. The power tool counts each SRAM's access energy from independent pin duties, at about the square of the read duty, so the project's check `scripts/macro_power.py` computes the macros' power from the workload's reads and writes and gives a corrected total, which the goals must hold as well. Figures of the record run rec14 (`runs/power-1.4.rst`), which run rel14 reproduced to the last digit, typical corner:
 
@@ -103,7 +111,7 @@ Open, each with its reason:
 - Each model's clock-to-output read back up to 9 ps late against the block, since `write_timing_model` also puts the block's output wire on the pin as capacitance, which a timer adds to the chip's load.
 - The abstract was read back but not placed or routed in a top.
 - Under `--release` the sign-off's DRC ran without the kit's extra rules (a release of over 10,000 cells). Run r12 ran them on the same layouts and passed. Density was not checked in any run, and the GDS has no metal fill: that is the chip's.
-- Three mutants survive (17, 96, 104). Each is proved redundant by `tests/formal/run.sh` (doc/design_review.rst).
+- Three mutants survive (17, 95 and 105 on the gated RTL, 17, 96 and 104 in release 1.4). Each is proved redundant by `tests/formal/run.sh` (doc/design_review.rst).
 - Finer clock gating: on the new window, 833 flip-flops on the free-running `clk` in 35 groups with a load enable in the RTL take 4.37 mW, and gates on those enables would save about 3.65 mW (typical corner, an estimate; `scripts/gating_candidates.py` with `scripts/gating_loads.py`, which count each group's loads in the RTL run of the workload). Fourteen groups never load in the window, among them the banks' `hold_data` and `hold_addr` and the configuration crossing's three 116-bit copies, and the banks' `rd_data` (0.95 mW) has no load enable today (`runs/power-1.4.rst`). Gating needs an RTL change, which is the next release's.
 - Power figures rest on the typical-corner Liberty of the cells and SRAMs, and the corrected total also on the SRAM energies per access, so they are estimates. The window leaves out the vertical blanking, the loading of the table's first rows and APB writes, and its stream is the nominal one, not the fastest or burstiest that a loader may send.
 - The workload's two premise checks fail together on the short stream of `tests/bench/premise.sh`. No stream was found at this window on which one fails alone while every older check passes: the only refilled row whose deadline is not inside the window is the last, and its deadline is the window's end.
