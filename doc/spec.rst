@@ -585,12 +585,15 @@ any gate that it leaves with more than 4 loads.
 The tree stage sizes the leaves on placement parasitics, so the finish stage
 checks every clock leaf driver (each cell that drives clock pins of
 registers, macros or gates) again on the sign-off's extraction of the routed
-layout at the slow corner. A leaf buffer over the mark is upsized, and a gate
-over it gets a buffer below it, since it cannot be upsized. A net that clocks
-only macros is held to the taps' 0.35 ns. On an extraction the typical-corner
-slew of a register clock pin is 0.60 to 0.69 times its slow-corner slew, so
-the 0.2 ns mark stays under the sign-off's 0.15 ns at the typical corner. The
-stage fails if a leaf is still over its mark after the repair.
+layout at the slow corner, against a mark of 0.17 ns for register and gate
+clock pins. A leaf buffer over the mark is upsized, and a gate over it gets a
+buffer below it, since it cannot be upsized. A net that clocks only macros is
+held to the taps' 0.35 ns. On an extraction the typical-corner slew of a
+register clock pin is 0.60 to 0.69 times its slow-corner slew, so the mark
+gives about 0.11 ns at the typical corner, near release 1.1's 111.7 ps at the
+registers and under the sign-off's 0.15 ns. At the tree stage's 0.2 ns the
+first new base read 132.5 ps (run r20b). The stage fails if a leaf is still
+over its mark after the repair.
 
 Expected, at the slow corner: a mean clock arrival at the registers of about
 2.7 ns from the ``clk`` port, the registers' arrivals spread over about

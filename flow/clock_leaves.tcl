@@ -1,11 +1,12 @@
 # Clock leaf drivers: the cells that drive clock pins of registers, macros and clock gates
 
 # Slew marks at the slow corner
-# Register and gate clock pins take the tree stage's 0.2 ns, which reads 0.12
-# to 0.14 ns at the typical corner on an extraction, under sign-off's 0.15 ns.
+# Register and gate clock pins take 0.17 ns, tighter than the tree stage's
+# 0.2 ns. On an extraction that reads 0.10 to 0.12 ns at the typical corner,
+# near release 1.1's 111.7 ps at the registers, where 0.2 ns read 132 ps.
 # A net that clocks only macros takes the SRAM taps' 0.35 ns, against the
 # macros' own 0.595 ns, since sign-off's 0.15 ns holds for registers only.
-set clock_leaf_mark 0.2
+set clock_leaf_mark 0.17
 set clock_leaf_macro_mark 0.35
 set clock_buffer_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 

@@ -85,12 +85,14 @@ place_row(south_east, core.xMax(), south_y, "MX", from_east=True)
 # A 512x32 macro has 188 signal pins on its 417 um pin edge, 77 of them
 # functional, and the row's buses run along that edge to the centre. The first
 # 20 um below the pins hold no cells: 95 free tracks on Metal3 and Metal5 for
-# the pin escapes and buses. The next 20 um take cells at 30% at most, enough
-# for the 32 read-data capture flops and the tie cells of one macro, which the
-# placer pulls close to its pins.
+# the pin escapes and buses. The next 20 um are held to 15% during global
+# placement. Legalization and repair then fill them to about 40%, which the
+# floorplan check allows, with the 32 read-data capture flops of a macro, its
+# tie cells and the logic that the placer pulls close to the pins. At 30% the
+# gated RTL of release 2.0 legalized to 42% along the south row.
 hard_halo = um(20.0)
 soft_halo = um(20.0)
-soft_density = 30.0
+soft_density = 15.0
 
 
 def keep_out(x1, y1, x2, y2, max_density=None):
