@@ -60,6 +60,26 @@ estimate at the tree stage (run est20b) read 67.80 mW (clock 14.97 mW) and
 72.99 mW corrected at 8.2815 ns, and 68.05 and 73.29 mW at 8.0 ns, so about
 72.50 and 72.80 mW corrected once the error is taken off. Routing went on.
 
+The base as built for the floorplan check (run r20c) read 67.71 mW (clock
+14.85 mW) and 72.90 mW corrected at the tree stage, and 67.96 and 73.20 mW
+at 8.0 ns (run est20c). The sign-off's power check gave 67.42 mW (clock
+14.73 mW) and 72.61 mW corrected, 0.39 mW under the base's goal, so the
+estimate read 0.29 mW high (0.49 mW on release 1.4, 0.44 mW on r20a).
+
+==========  ===========================  ========  =========  =====
+run         layout                       sign-off  corrected  clock
+==========  ===========================  ========  =========  =====
+rel14       release 1.4 base             74.80     79.99      16.52
+r20a        gated RTL, 1.1's wire RC     67.51     72.71      14.81
+r20b        new wire RC                  67.50     72.70      14.81
+r20c        keep-out 15%, leaf 0.17 ns   67.42     72.61      14.73
+==========  ===========================  ========  =========  =====
+
+The margin on the corrected total is 0.3 to 0.4 mW, 0.5% of the total.
+Every figure rests on the typical-corner Liberty of the cells and SRAMs and
+is an estimate. The 125 MHz revision has not been built on the new base, so
+its figures are only the estimates above.
+
 Where the power went
 --------------------
 
@@ -117,3 +137,13 @@ registers, P1, the loader's row state, the sync delay line, the gates'
 enables and the synchronizers), and 75 are spares (0.42 mW). Release 1.4
 had 1,848 flip-flops on ``clk`` with 10.91 mW. What is left is the
 loader's queue, which stays on the free clock by rule, and single bits.
+
+Not checked
+-----------
+
+- No whole sign-off of a gated layout has run: the power figures come from
+  runs of the power group alone, and the goals check did not judge them.
+- The breakdown of the 125 MHz revision and its final power wait for the ECO
+  rounds on the new base.
+- The window, as in release 1.4, leaves out the vertical blanking, the
+  loading of the first rows and APB writes.

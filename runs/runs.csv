@@ -53,3 +53,8 @@ r20a,"first layout of the gated RTL with release 1.1's wire RC, signoff --only p
 est20,"make power-estimate on r20a's 5_cts and 6_grt at both periods: base 67.95 mW (clock 14.93) at 5_cts and 69.32 at 6_grt, corrected 73.14 and 74.51; 125 MHz 68.20 and 69.57, corrected 73.44 and 74.81; less est14's errors 72.65 to 72.97 mW corrected",2370.72 x 1186.92,8.2815,,,,,,,,,power-2.0.rst
 rcf20,"make rc-fit on r20a's final database and sign-off extraction, vias corrected (Via1 0.526, Via2 1.311, Via3 1.008, Via4 1.121), Metal2 0.535 ohm/um; make rc-correlation: global-route WNS +0.216 against the sign-off's +0.297 (+0.074 with 1.1's fit)",2370.72 x 1186.92,8.2815,,,,,,,,,layout-2.0.rst
 est20b,"make power-estimate on the base built with the new fit, 5_cts: 67.80 mW (clock 14.97), corrected 72.99 at 8.2815 ns; 68.05 and 73.29 mW at 8.0 ns; about 72.50 and 72.80 mW corrected less the error",2370.72 x 1186.92,8.2815,,,,,,,,,power-2.0.rst
+r20b,"base with the new fit, gate rule and clock leaf check, signoff --only parasitics,slack,clocks,electrical,power: 67.50 mW (clock 14.81), corrected 72.70 mW; clock slew 132.5 ps; floorplan check fails at 42% and 41% along the south row",2370.72 x 1186.92,8.2815,+0.069,0,+0.024,none,0,932036,55.3,0,layout-2.0.rst
+fp25,"floorplan and placement with the partial keep-out at 25%: south row 41% and 40%, floorplan check still fails",2370.72 x 1186.92,8.0,-0.104,-1.715,,none,,876580,53.4,51,layout-2.0.rst
+fp15,"floorplan and placement with the partial keep-out at 15%: south row 39% and 39%, north 33%, floorplan check passes",2370.72 x 1186.92,8.0,-0.151,,,none,,,53.4,61,layout-2.0.rst
+est20c,"make power-estimate on r20c's 5_cts: 67.71 mW (clock 14.85), corrected 72.90 at 8.2815 ns; 67.96 and 73.20 mW at 8.0 ns",2370.72 x 1186.92,8.2815,,,,,,,,,power-2.0.rst
+r20c,"base from the floorplan with the partial keep-out at 15% and the leaf mark 0.17 ns (0c6b2db's flow), signoff --only parasitics,slack,clocks,electrical,power: 67.42 mW (clock 14.73), corrected 72.61; clock slew 104.4 ps; router markers 0; final layout fails the floorplan check at 45% and 42% (clock buffers of the capture gates)",2370.72 x 1186.92,8.2815,+0.091,0,+0.027,none,0,933131,55.4,0,layout-2.0.rst

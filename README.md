@@ -4,7 +4,7 @@ The demura interpolator corrects the mura of a QHD LCD panel inside the monitor'
 
 ![Routed layout of the base revision](doc/images/layout_1.2.png)
 
-*Routed layout of the base revision of release 1.2 (run r12; 2370.72 x 1186.92 um core), written by `flow/gds.py` and scaled to 800 pixels with ImageMagick: macros in two rows along the north and south edges with their pins towards the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap.*
+*Routed layout of the base revision of release 1.2 (run r12; 2370.72 x 1186.92 um core), written by `flow/gds.py` and scaled to 800 pixels with ImageMagick: macros in two rows along the north and south edges with their pins towards the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap. The routed layout of release 2.0's gated RTL (run r20c, not signed off) is `doc/images/layout_2.0.png`, and its clock trees are drawn in `doc/images/clock_tree_2.0.png` (`flow/clock_tree_report.py` and `flow/clock_tree_picture.py`; trunks red, leaves blue, SRAM taps green).*
 
 ## Deliverables
 
@@ -24,15 +24,26 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
-**Release 2.0 is in progress** on main and is **not signed off**. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals. What stands so far:
+**Release 2.0 is in progress** on main and is **not signed off**. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals (`runs/power-2.0.rst`, `runs/layout-2.0.rst`). What stands so far:
 
 - The rule of release 1.3 (a line with a knot row that is not valid passes unchanged) is in the RTL (`rtl/dm_timing.sv`), the testbench is the specification's locked one (release 1.4's with the rule), and the two faults of the rule (`tests/faults/fix_*.patch`) are planted in both revisions' configurations.
 - 27 new clock gates stop 1,499 flip-flops of `clk` when they do not load, and the gray stage's pixel delay is a ring of seven entries, each clocked once in seven edges (the specification's section "Clock gates for power", with the decision on every gating candidate of release 1.4). The locked testbench passes all twelve runs, with 99.68% of lines and 99.26% of branches covered and mutants caught at 96.7% and 90%, the same three survivors (now numbered 17, 95 and 105) still proved redundant by `tests/formal/run.sh` (run s3m).
-- Each changed part is proved equal to its ungated version of commit 12b363d by k-induction, the five banks with the vertical stage together (`make gate-proofs`, run gp1, `runs/proofs-2.0.rst`), and a reset of `clk` alone during a bank read leaves every output as the ungated RTL gives it (`make reset-test`, run rs20, `runs/reset-2.0.rst`). Both run in CI and `make signoff`, each with its planted faults.
-- The power estimate before routing takes its activity from the workload on the synthesized netlist (`make power-estimate`), and reads 0.49 mW high at the tree stage on release 1.4's layout (run est14, `runs/estimate-rel14.rst`). On the new RTL's first routed layout (run r20a) the sign-off's power check gave 67.51 mW (clock 14.81 mW) and 72.71 mW corrected, against 73.0 mW, where the estimate at the tree stage had read 67.95 mW (run est20, `runs/power-2.0.rst`).
-- The flow's wire RC is fitted again on that layout, with every layer given a resistance and the estimates' via count corrected (`flow/rc_fitted.tcl`, run rcf20), and the finish stage checks and repairs every clock leaf driver on the sign-off's extraction (`runs/clock-leaves-1.4.rst`).
+- Each changed part is proved equal to its ungated version of commit 12b363d by k-induction, the five banks with the vertical stage together (`make gate-proofs`, run gp1, `runs/proofs-2.0.rst`), and a reset of `clk` alone during a bank read leaves every output as the ungated RTL gives it (`make reset-test`, run rs20, `runs/reset-2.0.rst`). Both run in CI and `make signoff`, each with its planted faults. The nine scan chains of the gated netlist shift clean with every gate open in shift (`tests/scan/run.sh` on a placed database of the gated RTL).
+- The power estimate before routing takes its activity from the workload on the synthesized netlist (`make power-estimate`) and read 0.49 mW high at the tree stage on release 1.4's layout (run est14, `runs/estimate-rel14.rst`). Every layout of the gated RTL was routed only after its estimate at the tree stage, less that error, cleared both goals.
+- The flow's wire RC is fitted again on the first routed layout of the gated RTL (run r20a), with every layer given a resistance and the estimates' via count corrected (`flow/rc_fitted.tcl`, run rcf20). The tree stage gives a buffer to any clock gate left with more than 4 loads, and the finish stage checks every clock leaf driver on the sign-off's extraction against 0.17 ns at the slow corner and repairs those over it.
+- Three layouts of the gated RTL were read by the sign-off's parasitics, timing, clock and power groups only (runs of commits ee8aa10 and 0c6b2db), typical-corner power:
 
-Open for release 2.0: the base built with the new fit (detailed routing started once its estimate at the tree stage cleared both goals), its sign-off, the 125 MHz revision by ECO rounds, the record and release runs, the hand-off views and the released checksums. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is signed off, the figures below are those of the releases named.
+| layout | power, clock | corrected (SRAMs from accesses) | goal | setup at 8.2815 ns | hold | clock slew |
+|---|---|---|---|---|---|---|
+| release 1.4 base (rel14) | 74.80, 16.52 mW | 79.99 mW | 73.0 / 17.4 mW | +0.124 ns | +0.020 ns | 134.0 ps |
+| r20a, gated RTL, release 1.1's wire RC | 67.51, 14.81 mW | 72.71 mW | 73.0 / 17.4 mW | +0.297 ns | +0.039 ns | 123.5 ps |
+| r20b, new wire RC | 67.50, 14.81 mW | 72.70 mW | 73.0 / 17.4 mW | +0.069 ns | +0.024 ns | 132.5 ps |
+| r20c, partial keep-out at 15%, leaf mark 0.17 ns | 67.42, 14.73 mW | 72.61 mW | 73.0 / 17.4 mW | +0.091 ns | +0.027 ns | 104.4 ps |
+
+  The first two are not the base of release 2.0: both break the project's floorplan check along the south macro row (42% and 41% of cells in the partial keep-out, against 40%), which CI caught. The partial keep-out is now held to 15% in global placement (39%, run fp15), and the base was built again from the floorplan as run r20c (flow of commit 0c6b2db, at 8 threads; read by the same groups only): 67.42 mW with 14.73 mW of clock power, 72.61 mW corrected, setup +0.091 ns at 8.2815 ns, hold +0.027 ns at the fast corner, clock slew at the registers 104.4 ps (release 1.1: 111.7 ps) and port skew 0.41 ns, no router marker. Its placement passes the floorplan check (39% and 39%), but its final layout does not: the tree stage puts the capture gates' clock buffers beside the capture flip-flops, in the partial keep-out, which then holds 45% and 42% of cells. That is the next fix, in the tree stage, before the base can be signed off.
+- At the tree stage the base r20c's estimate read 67.71 mW and 72.90 mW corrected at 8.2815 ns, 0.29 mW above its sign-off, and 67.96 and 73.20 mW at 8.0 ns against the 125 MHz revision's 75.6 mW (run est20c).
+
+Open for release 2.0: clock cells out of the partial keep-out in the tree stage and the base built again, its whole sign-off, the 125 MHz revision by ECO rounds on it (the ECO table restarts from the 2.0 base), the `--record` and `--release` runs, the hand-off views, the released checksums and the list of released stage inputs. The power margin is small: the corrected totals of r20a, r20b and r20c were 0.29, 0.30 and 0.39 mW under the base's goal. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is signed off, the figures below are those of the releases named.
 
 **Release 1.4** is commit eb993cb and is **not signed off**: each revision misses its total power goal on the new window, the base revisions by the sign-off's total and by the corrected one, the 125 MHz revisions by the corrected one. Run rel14, one clean `make signoff` of eb993cb from an empty build folder without `--release` (`runs/release-1.4.rst`), gave SIGNOFF OPEN for the base and the fixed base (open: the power goal) and SIGNOFF PASS for both 125 MHz revisions, passed every own check with the SRAM power check open on all four, and wrote every hand-off view. The four layouts are those of release 1.3, checked byte for byte (`eco/fix/released.sha256`, `signoff/fixed_layouts.sha256`), and every other target of release 1.3 stands. Power is now taken on a window of 16 whole lines, from the prefetch of line 16 to that of line 32, in which rows 5 and 6 of the knot table stream in at the nominal rate of the chip's flash loader (one word every 24 clocks), with DE high on 1280 clocks of each line (the specification's section "Power workload"). The 125 MHz revisions run their panel's 1408-clock lines. The power tool counts each SRAM's access energy from independent pin duties, at about the square of the read duty, so the project's check `scripts/macro_power.py` computes the macros' power from the workload's reads and writes and gives a corrected total, which the goals must hold as well. Figures of the record run rec14 (`runs/power-1.4.rst`), which run rel14 reproduced to the last digit, typical corner:
 
@@ -83,6 +94,8 @@ The added cell is an antenna diode that the round's detailed route needed. Fille
 
 ## What is closed and what is open
 
+Main holds release 2.0 in progress, **not signed off**: no layout of the gated RTL has had a whole sign-off run yet, the 125 MHz revision has not been made, and no hand-off view of release 2.0 exists. `signoff/pending` holds only the record check of both revisions, whose rows in `runs/signoff.csv` are release 1.4's until the record run of release 2.0. Everything below is the state of release 1.4 and its layouts, which stay buildable from commit eb993cb.
+
 Release 1.4 (commit eb993cb) is **not signed off**. Run rel14 gave, from an empty build folder with one `make signoff`,
 
     SIGNOFF OPEN demura (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
@@ -131,11 +144,11 @@ Open, each with its reason:
 | `rtl/` | SystemVerilog, one module per file; `demura.sv` is the top |
 | `tb/` | self-checking top-level bench |
 | `model/` | bit-exact Python reference model and the generator of the bench's cross-check case |
-| `tests/` | model unit tests, case files, four-state reset simulation, scan shift simulation, formal proofs of redundant logic, the faults of the fixed revisions, the fix stage's checks on bad inputs |
+| `tests/` | model unit tests, case files, four-state reset simulation, scan shift simulation, formal proofs of redundant logic and of the clock gates against the ungated RTL, the directed reset test, the bad inputs of the power, estimate, clock leaf and wire RC checks, the faults of the rule of release 1.3 |
 | `constraints/` | SDC by mode (`func`, `shift`) with the period as a variable |
 | `flow/` | Yosys synthesis and OpenROAD stages (Tcl, Python on OpenDB), settings in `flow/config.mk`, hand-off views |
-| `eco/` | the timing ECO: round script, each round's changes, extraction, timing, instance count; `eco/fix/` the metal-only fix of release 1.3: RTL and testbench patches, the change, the fix stage and its checks, the released checksums |
-| `signoff/` | sign-off configurations of the four revisions, the specification's locked limits, open items |
+| `eco/` | the timing ECO: round script, each round's changes, extraction, timing, instance count; `eco/fix/` the scripts of the metal-only fix stage of release 1.3, kept for the next metal-only change |
+| `signoff/` | sign-off configurations of both revisions, the specification's locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -148,12 +161,12 @@ The project needs these tools on the path: `signoff` (the sign-off command, whic
 The test command is `bash .ci/run`, which runs `make ci`:
 
 - `signoff run signoff/demura.toml --only lock,design,bench,coverage,mutants` on the sources and bench,
-- `signoff validate` on the ECO's and the fixed revisions' configurations,
-- `signoff run signoff/demura_fix.toml --only design,bench`, the fixed revisions' testbench on the patched RTL (`make fix-src` patches the copies),
+- `signoff validate` on the 125 MHz revision's configuration,
 - the flow through placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run --early` on the placed database,
 - `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets,
 - the model's unit tests and the four-state reset simulation,
+- the directed reset test against the ungated RTL (`make reset-test`) and the clock gates' proofs with their planted faults (`make gate-proofs`),
 - `tests/bench/premise.sh` on the bench that the first step built (the workload's premise checks must fail on a short stream, with their own messages), and `tests/power/bad_inputs.sh` (the SRAM power check must fail on eight damaged inputs).
 
 `make signoff` rebuilds the base to GDS (with the post-route repair on the sign-off's extraction and the clock leaf check in its finish stage), runs the base's sign-off while the ECO rounds (`make eco`) run, then the sign-off command on the 125 MHz revision, then the project's own checks on both final layouts (scan shift through every chain, four-state reset simulation, redundancy proofs, floorplan and utilization check, the ECO's extraction against the sign-off's, the premise checks, the SRAM power check on both sign-offs with its bad inputs, the directed reset test with its planted faults, and the clock leaf check with its bad inputs), and writes the hand-off views of both revisions (`make handoff-all`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make bench`, `make early`, `make scan`, `make handoff`, `make reset-test` and `make reset-test-control`, `make clock-power` (an estimate of the workload power of one stage's database, from a sign-off run's activity, for ranking clock trees before routing), `make power-estimate` (the workload power of one stage's database before routing, `POWER_STAGE=5_cts` or `6_grt`, with activity from a gate-level run of the workload on the synthesized netlist, failing on any register or clock gate that the run does not name; `POWER_NETLIST`, `POWER_ODB`, `POWER_ESTIMATE` and `POWER_PERIOD` point it at any build, and `make power-estimate-bad` shows it failing on bad inputs), `make rc-fit` (fits the flow's wire RC to a sign-off run's extraction of a routed database and rewrites `flow/rc_fitted.tcl`) and `make rc-correlation` (the estimates against a sign-off run's extraction and slack on a routed database) and `make power-held` (each revision's power with the knot stream held off, a sign-off power run of its own in `build/power_held/`). The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
