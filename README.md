@@ -31,7 +31,7 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 - Each changed part is proved equal to its ungated version of commit 12b363d by k-induction, the five banks with the vertical stage together (`make gate-proofs`, run gp1, `runs/proofs-2.0.rst`), and a reset of `clk` alone during a bank read leaves every output as the ungated RTL gives it (`make reset-test`, run rs20, `runs/reset-2.0.rst`). Both run in CI and `make signoff`, each with its planted faults. The nine scan chains of the gated netlist shift clean with every gate open in shift (`tests/scan/run.sh` on a placed database of the gated RTL).
 - The power estimate before routing takes its activity from the workload on the synthesized netlist (`make power-estimate`) and read 0.49 mW high at the tree stage on release 1.4's layout (run est14, `runs/estimate-rel14.rst`). Every layout of the gated RTL was routed only after its estimate at the tree stage, less that error, cleared both goals.
 - The flow's wire RC is fitted again on the first routed layout of the gated RTL (run r20a), with every layer given a resistance and the estimates' via count corrected (`flow/rc_fitted.tcl`, run rcf20). The tree stage gives a buffer to any clock gate left with more than 4 loads, and the finish stage checks every clock leaf driver on the sign-off's extraction against 0.17 ns at the slow corner and repairs those over it.
-- Three layouts of the gated RTL were read by the sign-off's parasitics, timing, clock and power groups only (runs of commits ee8aa10 and 0c6b2db), typical-corner power:
+- Three layouts of the gated RTL were read by the sign-off's parasitics, timing, clock and power groups only (r20a from commit 779a5e2 with the finish stage of 103ee63, r20b from b159f48, r20c from 0c6b2db, whose RTL, constraints and flow are main's), typical-corner power:
 
 | layout | power, clock | corrected (SRAMs from accesses) | goal | setup at 8.2815 ns | hold | clock slew |
 |---|---|---|---|---|---|---|
