@@ -693,7 +693,13 @@ row, two 512x32 and three 512x16 in MX in the south row, split around a gap in
 the middle of the south edge that holds the knot, APB, test and clock pins.
 Pixel inputs are on the west edge and pixel outputs on the east edge. A 20 um
 keep-out with no cells runs along each macro's pin edge, and the capture flop
-of every read data pin is placed just beyond it.
+of every read data pin is placed just beyond it. From 20 to 40 um a partial
+keep-out holds the cells to 40% of the area, so that the read data and
+address wires reach the pins. Global placement holds it at 15%, the spare
+modules stand beyond it, and from release 2.0 the tree stage moves every
+clock gate and every cell that it adds out of it before legalizing, since a
+capture register's gate and its leaf buffers would otherwise sit among the
+capture flops.
 
 Spare cells
 -----------
@@ -724,7 +730,9 @@ cells                  master                    why
 
 The 75 modules stand on a grid of 185 x 180 um over the core. A grid point
 inside a macro or its keep-out moves straight out to the nearest free edge,
-so the modules also sit along the macro rows and in the south gap. With that
+22 um beyond a macro's side and, from release 2.0, 44 um beyond its pin edge,
+clear of the partial keep-out, so the modules also sit along the macro rows
+and in the south gap. With that
 grid every register lies within about 140 um of a module in a straight line,
 so a fix can be wired on Metal2 to Metal5 close to the logic it changes. The
 750 cells are 1.2% of the logic instances (300 tie cells come on top).

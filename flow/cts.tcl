@@ -25,6 +25,103 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Cells of this stage out of the partial keep-out
+# The partial keep-out runs from 20 to 40 um beyond each macro row's pin edge,
+# where the floorplan check holds the cells to 40% of the area. Placement
+# leaves it near that share with the capture registers, ties and spares. A
+# capture register's clock gate sits at its registers' centre, inside the
+# band, and the tree puts the gate's leaf buffers there too, which took the
+# south row of the gated RTL to 45% and 42% (run r20c). So every clock gate
+# and every cell that this stage adds moves straight out of the band, a row
+# beyond its far edge, before it is legalized; its wires grow by about 20 um.
+set placed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_cells [$inst getName] 1
+}
+proc keep_out_bands {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set bands {}
+  foreach side {south north} {
+    set spans {}
+    set edge {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {($side eq "south") != ([$box yMin] < $middle)} {
+        continue
+      }
+      lappend spans [list [$box xMin] [$box xMax]]
+      set pin_edge [expr {$side eq "south" ? [$box yMax] : [$box yMin]}]
+      if {$edge eq {}} {
+        set edge $pin_edge
+      } elseif {$side eq "south"} {
+        set edge [expr {max($edge, $pin_edge)}]
+      } else {
+        set edge [expr {min($edge, $pin_edge)}]
+      }
+    }
+    # macros of a row closer than 200 um form one group, as in the check
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {[llength $merged] > 0 && $x1 - [lindex $merged end 1] < 200 * $dbu} {
+        lset merged end 1 [expr {max($x2, [lindex $merged end 1])}]
+      } else {
+        lappend merged [list $x1 $x2]
+      }
+    }
+    foreach span $merged {
+      lappend bands [list $side $edge {*}$span]
+    }
+  }
+  return $bands
+}
+proc clear_keep_out {placed_cells log step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band_far [expr {40 * $dbu}]
+  # a row beyond the band, so that the legalizer's nearest row stays clear of it
+  set target [expr {$band_far + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set bands [keep_out_bands]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+      continue
+    }
+    if {[dict exists $placed_cells [$inst getName]] && ![string match sg13g2_*lgcp_* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach band $bands {
+      lassign $band side edge x1 x2
+      if {[$box xMax] <= $x1 || [$box xMin] >= $x2} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$side eq "south" && [$box yMin] < $edge + $band_far && [$box yMax] > $edge} {
+        set new_y [expr {$edge + $target}]
+      } elseif {$side eq "north" && [$box yMax] > $edge - $band_far && [$box yMin] < $edge} {
+        set new_y [expr {$edge - $target - [$box getDY]}]
+      } else {
+        continue
+      }
+      $inst setLocation $x $new_y
+      puts $log [format "%s %s %s moved %.1f um out of the %s band" $step [$inst getName] [$master getName] \
+        [expr {abs($new_y - $y) / double($dbu)}] $side]
+      incr moved
+      break
+    }
+  }
+  puts $log "$step: $moved cells moved"
+}
+set keep_out_log [open $report_dir/cts_keep_out.txt w]
+
 # Clock gates at their registers' centre
 # A gate's subtree is built from the gate's output, so a gate left where
 # placement put it, far from its registers, drives a long wire to a subtree
@@ -57,6 +154,7 @@ foreach inst [$block getInsts] {
     [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $gate_log
+clear_keep_out $placed_cells $keep_out_log gates
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
@@ -364,6 +462,7 @@ foreach entry $sram_log {
 close $channel
 
 # Legalize the tree and SRAM clock buffers
+clear_keep_out $placed_cells $keep_out_log tree
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -388,6 +487,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 
 # Chains from this repair come out once legalized, and a second pass resizes
 # without adding buffers
+clear_keep_out $placed_cells $keep_out_log setup
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -401,6 +501,9 @@ repair_timing -hold -hold_margin 0.05 -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Legalize the repair
+clear_keep_out $placed_cells $keep_out_log hold
+close $keep_out_log
+unset placed_cells keep_out_log
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

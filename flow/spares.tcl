@@ -26,21 +26,26 @@ set ::spare_ties {
 }
 
 # Module sites: a grid of 185 x 180 um over the core
-# A site inside a macro or its 20 um keep-out moves straight out to the
-# nearest free edge, and a site within 60 um of one already taken is dropped.
-# On the placement of release 1.1 this put every register within 128 um of a
-# module in a straight line.
+# A site inside a macro or its keep-out moves straight out to the nearest
+# free edge, and a site within 60 um of one already taken is dropped. On the
+# placement of release 1.1 this put every register within 128 um of a module
+# in a straight line. A site moves 22 um beyond a macro's side and 44 um
+# beyond its top or bottom, which is clear of the partial keep-out from 20 to
+# 40 um at the pin edges once the module's row is rounded down: at 22 um the
+# spares filled 5 points of the south row's band, whose cells the floorplan
+# check holds to 40% (run r20c).
 proc spare_sites {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set keep [expr {22 * $dbu}]
+  set keep_pins [expr {44 * $dbu}]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend macros [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
-        [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
+      lappend macros [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep_pins}] \
+        [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep_pins}]]
     }
   }
   set in_macro {{x y macros} {
