@@ -1,5 +1,6 @@
 # Picture of the clock trees: each clock net drawn as straight lines from its driver to its sinks, over the
-# die and macro outlines, from the segments that flow/clock_tree_report.py writes.
+# die and macro outlines, with the clock gates as orange squares, from the segments that
+# flow/clock_tree_report.py writes.
 # Run as: klayout -zz -r flow/clock_tree_picture.py -rd segments=FILE -rd image=PNG
 import pya
 
@@ -9,6 +10,7 @@ KINDS = {
     "trunk": (2, 0xd01010, 0, 3.0),
     "leaf": (3, 0x1040d0, 0, 0.8),
     "tap": (4, 0x10a010, 0, 3.0),
+    "gate": (5, 0xff8c00, 1, 0.0),
 }
 
 layout = pya.Layout()
@@ -26,7 +28,7 @@ with open(segments) as channel:  # noqa: F821 (set by -rd)
         kind = fields[0]
         x1, y1, x2, y2 = (float(value) for value in fields[1:])
         counts[kind] += 1
-        if kind in ("die", "macro"):
+        if kind in ("die", "macro", "gate"):
             top.shapes(layers[kind]).insert(pya.DBox(x1, y1, x2, y2))
         else:
             path = pya.DPath([pya.DPoint(x1, y1), pya.DPoint(x2, y2)], KINDS[kind][3])

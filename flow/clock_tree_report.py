@@ -6,7 +6,8 @@ their mean fanout and the mean wire of the nets they drive. Wire is the routed l
 routed, else the half-perimeter of its pins (the report says which).
 Run as: openroad -python -exit flow/clock_tree_report.py ODB REPORT [SEGMENTS]
 With SEGMENTS, also writes each clock net as lines from its driver to its sinks (kind, x1, y1, x2, y2 in um;
-kind is trunk, leaf or tap), and the die and macro outlines, for flow/clock_tree_picture.py.
+kind is trunk, leaf or tap), the die and macro outlines, and a 16 um square around each clock gate, for
+flow/clock_tree_picture.py.
 """
 import re
 import sys
@@ -141,6 +142,9 @@ def main(odb_path, report_path, segments_path=None):
                     box = inst.getBBox()
                     channel.write(f"macro\t{box.xMin() / dbu:.2f}\t{box.yMin() / dbu:.2f}\t"
                                   f"{box.xMax() / dbu:.2f}\t{box.yMax() / dbu:.2f}\n")
+                elif is_gate(inst.getMaster().getName()):
+                    x, y = centre(inst.getBBox(), dbu)
+                    channel.write(f"gate\t{x - 8:.2f}\t{y - 8:.2f}\t{x + 8:.2f}\t{y + 8:.2f}\n")
             channel.write("\n".join(segments) + "\n")
 
 
