@@ -203,8 +203,7 @@ $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 
 signoff: $(BUILD)/final.gds $(BUILD)/reports/power_sources.toml
 	@mkdir -p $(BUILD); : > $(BUILD)/signoff.txt
-	@$(MAKE) --no-print-directory -j3 signoff-step-signoff signoff-step-layouts
-	@$(MAKE) --no-print-directory signoff-step-eco-signoff
+	@$(MAKE) --no-print-directory -j2 signoff-step-signoff signoff-eco-side
 	@$(MAKE) --no-print-directory -j4 $(addprefix signoff-step-,$(OWN_STEPS))
 	@if grep -q failed $(BUILD)/signoff.txt; then echo "hand-off views not written"; exit 1; fi
 	@$(MAKE) --no-print-directory -j4 handoff-all
@@ -213,9 +212,13 @@ signoff-step-%:
 	@if $(MAKE) --no-print-directory signoff-$*; then result=passed; else result=failed; fi; \
 	  echo "$* $$result" | tee -a $(BUILD)/signoff.txt
 
-# The ECO rounds, built while the base's sign-off runs
-.PHONY: signoff-layouts
+# The ECO rounds, built while the base's sign-off runs, and then the 125 MHz revision's sign-off beside it
+.PHONY: signoff-layouts signoff-eco-side
 signoff-layouts: eco
+
+signoff-eco-side:
+	@$(MAKE) --no-print-directory signoff-step-layouts
+	@$(MAKE) --no-print-directory signoff-step-eco-signoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
