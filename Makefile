@@ -197,7 +197,7 @@ gate-proofs:
 SIGNOFF_JOBS := 5
 OWN_STEPS := scan eco-scan fourstate formal floorplan eco-floorplan endpoints parasitics premise \
   macro-power eco-macro-power macro-power-bad-inputs reset-test reset-test-control gate-proofs \
-  clock-leaves-bad-inputs
+  clock-leaves-bad-inputs gating-checks eco-gating-checks gating-checks-bad-inputs
 $(BUILD)/reports/power_sources.toml: $(BUILD)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $< $@
 
@@ -254,6 +254,27 @@ signoff-eco-floorplan:
 # The finish stage's clock leaf check passes on the final layout and fails on damaged copies of it
 signoff-clock-leaves-bad-inputs:
 	tests/clock/leaf_bad.sh $(BUILD)/final.odb $(BUILD)/final.spef
+
+# Gating checks of every clock gate at 8.0 ns at both corners: the base on its own extraction (the ECO's round
+# 0, which the parasitics step holds equal to the sign-off's), the 125 MHz revision on its last round's, and the
+# base at 3.0 ns, where the check must fail
+GATING_CHECKS = GATING_ODB=$(1) GATING_SPEF_SLOW=$(2)/eco_slow.spef GATING_SPEF_FAST=$(2)/eco_fast.spef \
+  GATING_REPORT=$(3) PERIOD=$(4) $(OPENROAD) scripts/gating_checks.tcl
+signoff-gating-checks: eco
+	$(call GATING_CHECKS,$(BUILD)/final.odb,$(ECO_BUILD)/round0,$(BUILD)/reports/gating_checks_8.0.txt,8.0) \
+	  > $(BUILD)/logs/gating_checks.log 2>&1 || { tail -20 $(BUILD)/logs/gating_checks.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gating_checks.log
+
+signoff-eco-gating-checks: eco
+	$(call GATING_CHECKS,$(ECO_BUILD)/final.odb,$(ECO_LAST),$(ECO_BUILD)/reports/gating_checks_8.0.txt,8.0) \
+	  > $(ECO_BUILD)/logs/gating_checks.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gating_checks.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/gating_checks.log
+
+signoff-gating-checks-bad-inputs: eco
+	@if $(call GATING_CHECKS,$(BUILD)/final.odb,$(ECO_BUILD)/round0,$(BUILD)/reports/gating_checks_3.0.txt,3.0) \
+	  > $(BUILD)/logs/gating_checks_3.0.log 2>&1; then echo "FAIL gating checks passed at 3.0 ns"; exit 1; fi
+	@grep -q "gating checks missed" $(BUILD)/logs/gating_checks_3.0.log || { tail -5 $(BUILD)/logs/gating_checks_3.0.log; exit 1; }
+	@echo "PASS gating checks fail at 3.0 ns: $$(grep -c 'setup_slow slack' $(BUILD)/logs/gating_checks_3.0.log) gates miss setup at the slow corner"
 
 # The ECO's work list, from the parasitics that the sign-off run extracted
 signoff-endpoints:

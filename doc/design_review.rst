@@ -591,8 +591,12 @@ change of function (rows R35 to R39).
        hold gate takes ``rd_en`` and the loader's ``head_valid`` directly,
        the loader's queue and every port register stay on the free clock,
        and every gating check is met at 8.0 ns in the base itself.
-     - the gating checks of every gate at 8.0 ns at both corners in the
-       base's sign-off and its run record
+     - the gating checks of every gate at 8.0 ns at both corners on the
+       base's and the 125 MHz revision's extraction
+       (``scripts/gating_checks.tcl``, steps ``gating-checks``,
+       ``eco-gating-checks`` and ``gating-checks-bad-inputs`` of ``make
+       signoff``; run gc20 in the run record "New base of release 2.0:
+       wire RC, clock trees and closure"), with every gate's slack listed
    * - R37
      - serious
      - A miter of a bank alone against its release 1.4 version finds a false

@@ -433,7 +433,10 @@ All resets are asynchronous, so a stopped clock never holds a register out of
 reset. A gate's clock leads its registers by the gate's own delay and a
 subtree level (about 0.3 to 0.5 ns at the slow corner), and the ECO cannot
 move a gate, so each enable comes from flip-flops through at most a few
-gates and each gating check must be met at 8.0 ns in the base itself. No
+gates and each gating check must be met at 8.0 ns in the base itself.
+``make signoff`` lists every gate's setup and hold slack at 8.0 ns at the
+slow and fast corners on both revisions' extraction and fails on any miss
+(``scripts/gating_checks.tcl``). No
 enable comes from a port, and no register that captures a port is gated.
 Where a gate's enable is wider than the registers' load condition, the
 registers keep their condition, so the gate only removes idle edges.

@@ -163,3 +163,39 @@ rerouted 46 nets, found every spare cell unchanged, and passed
 against the new base's 65,921 logic instances, the 1,050 spare cells and
 their ties counted apart. The sign-off's figures for the revision are in the
 release record of 1.2.
+
+Release 2.0: the table restarts from the gated base
+---------------------------------------------------
+
+Release 2.0 builds a new base from the gated RTL (run record "Layout of
+release 2.0", run r20d), so the rounds restart from its final database, and
+``make eco`` ran round 1, unchanged, on it in the record run rec20. At
+8.0 ns the base had 17 failing endpoints: nine ``mid_rows_v2`` registers of
+the vertical stage behind the same fan-out trees as before, and, new with
+the gated RTL, two ``above_p2`` and two ``step`` registers of the gray
+stage, two ``ahead`` registers of the window, one ``mid_rows_p2`` register
+of the horizontal array and one pixel output::
+
+    round 0: setup WNS -0.157 ns, TNS -1.032 ns (slow), hold WNS 0.012 ns (fast)
+
+Round 1 resized 27 cells: fan-out buffers (11 ``buf_1`` to ``buf_2``, 6
+``buf_2`` to ``buf_4``, one ``buf_2`` and one ``buf_4`` to ``buf_8``), four
+``nor2``, two ``nand2``, one inverter and one ``a21o``. It removed 203
+fillers, put back 191, rerouted 60 nets, found every spare cell unchanged,
+and passed ``--only frozen,equiv``::
+
+    round  WNS ns  TNS ns  hold ns  added  removed  resized  moved  filler +/-  touched  total  total %  frozen, equiv
+     base  -0.157  -1.032    0.012      0        0        0      0       +0/-0        0      0     0.00              -
+        1   0.006   0.000    0.012      0        0       27      0   +191/-203       27     27     0.04     pass, pass
+
+against the new base's 66,846 logic instances. The repair stopped at
+-0.001 ns on its own estimate with one endpoint left, which read +0.006 ns
+on the extraction after the reroute. That endpoint,
+``u_gray.gen_subpixel[2].above_p2[8]``, ends on an ``sg13g2_a21oi_2`` that
+drives 0.212 pF of wire to the one register, with 1.38 ns of slew at the
+slow corner and 0.62 ns of setup time at the register. The cell has no
+larger size, so a round that only resizes cannot move it; a buffer on that
+wire would, and the next endpoint stands at +0.06 ns. No such round was
+run, since the revision meets its target without it. The sign-off's
+figures for the revision are in the record run's section of the run record
+"New base of release 2.0: wire RC, clock trees and closure".

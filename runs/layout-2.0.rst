@@ -149,3 +149,167 @@ blockage through the tree's legalization), and the base must be built again
 from the tree stage before it is signed off. No whole sign-off run has read
 any of these layouts, so DRC, LVS, antenna, IR drop, equivalence and the
 gate-level runs are not yet known for the gated RTL.
+
+Clock cells out of the partial keep-out (run r20d)
+--------------------------------------------------
+
+Two changes keep the band from 20 to 40 um beyond each macro row's pin edge
+under the floorplan check's 40%, both from commit 18c5c75:
+
+- ``flow/spares.tcl`` moves a spare module's site 44 um beyond a macro's top
+  or bottom edge (22 um before, which is still used at its sides), so the
+  module's row, rounded down to the row grid, starts beyond the band. On
+  r20c the spares filled 5.2 points of the south-west band; on r20d they
+  fill 1.3 points there, all of it modules beside a macro's side within the
+  row's span. The farthest register from a module is still 137.8 um in a
+  straight line (194.0 um along x and y).
+- ``flow/cts.tcl`` moves every clock gate, and every cell that the stage
+  adds (tree and leaf buffers, balancing delay buffers, the macros' clock
+  buffers, repair and hold buffers), that overlaps a band straight out of
+  it to one row beyond its far edge, before each of the stage's four
+  legalizations, and lists each move in ``reports/cts_keep_out.txt``. The
+  first pass moved the ten capture gates about 20 um (a gate first stands at
+  its registers' centre, among the capture flops), the second 86 tree
+  buffers and the ten capture gates again (the builder's subtree had been
+  built with them in the band), and the third and fourth about 40 cells
+  each by 4.5 um, which the legalizer had pushed one row back into the
+  band's far edge. About 0.7 points of clock cells still reach into the
+  south-west band at the tree stage, at its far edge.
+
+Share of the band covered by cells, as the floorplan check counts it
+(filler, decap and antenna cells left out):
+
+============  ==========  ==========  ==========
+database      north       south-west  south-east
+============  ==========  ==========  ==========
+r20c final    33%         45%         42%
+r20d 4_place  33%         34%         34%
+r20d 5_cts    33%         37%         34%
+r20d 6_grt    33%         37%         35%
+r20d final    33%         37%         35%
+============  ==========  ==========  ==========
+
+The first tree stage of r20d stopped after it had written ``5_cts.odb``:
+the stage's summary was printed, and then OpenROAD reported ``Ambiguous
+command name "t"`` at the line that calls ``report_stage``, and make
+deleted the database. That run's log was overwritten by the next one, so
+the cause was not found. The rerun, from the same inputs except a change
+that computes the bands once per pass instead of once per cell (the first
+run spent about 15 minutes on that), finished without an error. The
+later stages of r20d were started with standard input from ``/dev/null``;
+whether the first run read a stray line from its terminal was not shown.
+
+Run r20d built the base from the floorplan with commit 18c5c75's flow at 8
+threads (stage times: placement 271 s, tree 367 s, global route 312 s,
+detailed route 1,762 s, finish 941 s). Placement read -0.151 ns at 8.0 ns
+(+0.131 ns at 8.2815 ns), the tree stage +0.258 and +0.042 ns, global route
++0.372 and +0.091 ns with no overflow (Metal2 54.9%, Metal3 57.5% of
+resources), against r20c's +0.261 and +0.069 ns at the tree stage and the
+same figures at global route. The tree stage's power estimate (run est20d)
+read 67.70 mW (clock 14.84 mW) and 72.89 mW corrected at 8.2815 ns, and
+67.94 and 73.18 mW at 8.0 ns, about 72.40 and 72.69 mW corrected once the
+0.49 mW error is taken off, so the layout was routed. Detailed routing
+ended with no marker. The finish stage read 1,116 clock leaves on its
+extraction and upsized four (``reports/clock_leaves.txt``, slow corner,
+ns)::
+
+  net                                       driver cell    sinks        mark  before  after  action
+  clknet_leaf_2_clk                         sg13g2_buf_8   1 gate       0.17  0.210   0.127  buf_4 to buf_8
+  clknet_leaf_5_clk                         sg13g2_buf_8   2 gates      0.17  0.197   0.122  buf_4 to buf_8
+  clknet_4_6_0_gen_bank[2].u_bank.clk_hold  sg13g2_buf_16  4 registers  0.17  0.172   0.115  buf_8 to buf_16
+  clknet_leaf_4_clk                         sg13g2_buf_8   1 gate       0.17  0.171   0.099  buf_4 to buf_8
+
+Its repair on the sign-off's extraction then split two nets and added five
+hold delay cells (``reports/finish_repair.txt``). The flow's final figures:
++0.440 ns at 8.2815 ns, +0.159 ns at 8.0 ns, hold +0.024 ns at the fast
+corner, 67,886 cells, 55.4% by the stage summary and 55.2% by the floorplan
+check's measure. The trees, with the gates as orange squares, are drawn in
+``doc/images/clock_tree_2.0.png``, and the layout in
+``doc/images/layout_2.0.png``; both pictures are now of r20d.
+
+Record run rec20: whole sign-off of both revisions
+--------------------------------------------------
+
+Run rec20 is ``make signoff SIGNOFF_FLAGS=--record`` of commit 926a395 on
+r20d's layouts (the flow of 18c5c75; 926a395 changes only the order of
+``make signoff``, which now runs the 125 MHz revision's sign-off beside the
+base's once the ECO rounds are built). The ECO rounds are in the run record
+"Timing ECO to 125 MHz", section "Release 2.0". The sign-off command's last
+lines::
+
+  SIGNOFF PASS demura: 31 passed; not applicable: frozen, levels, record
+  SIGNOFF PASS demura_eco: 32 passed; not applicable: levels, record
+
+with ``N/A record: 30 figures were written to runs/signoff.csv`` on each,
+the faults of both configurations caught (2 of 2 each, the rule's two
+among them) and the goals passed (4 of 4 each). The project's own steps
+all passed: scan shift through the nine chains of each layout, four-state
+reset simulation, the redundancy proofs, the floorplan check on both final
+layouts (37% and 35% in the south row's band), the ECO's extraction against
+the sign-off's, the premise checks, the SRAM power check on both (72.571
+and 72.864 mW corrected) with its bad inputs, the directed reset test and
+its control, the gate proofs with their 11 controls, the clock leaf check
+with its bad inputs, and the ECO work list. The hand-off step then failed
+(below), so ``make signoff`` ended with an error and no hand-off view of
+release 2.0 stands.
+
+Sign-off figures, both revisions:
+
+==========================  ======================  ======================
+figure                      base (8.2815 ns)        125 MHz (8.0 ns)
+==========================  ======================  ======================
+setup, slow corner          +0.125 ns               +0.006 ns
+hold, fast corner           +0.014 ns               +0.014 ns
+clock slew at registers     109.4 ps (at most 150)  109.4 ps
+port skew, clk, slow        0.422 ns (at most 0.5)  0.422 ns
+static IR drop, VDD / VSS   0.061% / 0.068%         0.062% / 0.068%
+DRC, LVS, antenna           clean                   clean
+power, clock (typical)      67.38, 14.72 mW         67.62, 14.88 mW
+corrected total             72.57 mW (goal 73.0)    72.86 mW (goal 75.6)
+utilization (sign-off)      55.37%                  55.37%
+==========================  ======================  ======================
+
+Both worst setup paths end at ``u_gray.gen_subpixel[2].above_p2[8]``, from
+``u_gray.gen_subpixel[2].value[1]``, whose last gate drives 0.212 pF of
+wire (the ECO record gives the path). The worst hold path at the fast
+corner is the scan input ``scan_in[0]`` to
+``gen_bank[3].u_bank.low_data[8]/SCD``, and the worst functional hold path
+at the typical corner ``u_vstage.gen_plane[1].mid_rows_v2[45]`` to
+``u_window.ahead[95]/SCD`` (+0.079 ns). The worst slew against its limit is
+at the macro data input ``gen_bank[1].u_bank.u_low.u_macro/A_DIN[10]``,
+0.584 ns against 0.595 ns at the slow corner.
+
+Gating checks. The sign-off's slack group times every gate's enable as an
+ordinary setup and hold endpoint but reports only the worst of all, and the
+base is signed off at 8.2815 ns, so ``scripts/gating_checks.tcl`` reports
+each gate's enable (``GATE``) on its own, at 8.0 ns, at the slow and fast
+corners, on the base's extraction (the ECO's round 0, which the parasitics
+step holds equal to the sign-off's) and on the 125 MHz revision's
+(``make signoff-gating-checks``, ``signoff-eco-gating-checks``; run gc20).
+All 42 gates meet them, the worst in ns::
+
+  layout     setup slow  setup fast  hold slow  hold fast  worst setup at
+  base       0.166       4.881       1.012      0.322      u_window.u_gate_store
+  125 MHz    0.257       4.910       1.012      0.323      u_window.u_gate_store
+
+The next worst setup is 2.05 ns (a bank's hold gate). At 3.0 ns the check
+fails on 21 gates (``make signoff-gating-checks-bad-inputs``). The test
+enable ``SCE`` has no path in the functional mode, where ``scan_en`` is
+held at 0. These three targets join the own steps of ``make signoff``
+in the commit that follows rec20; rec20 itself did not run them, and they
+were run by hand on its layouts.
+
+Hand-off. ``scripts/handoff_check_lib.tcl`` reads each revision's Liberty
+model back under the delivered SDC and holds its early and late
+clock-to-output to the block's within 10 ps. On both revisions the APB
+outputs' early figure at the slow corner came out 12 ps apart::
+
+  apb_out clock_to_output_early: model with derates 1.008 ns, block with derates 0.996 ns, more than 10 ps apart
+
+The block's figure is exactly 0.95 of its nominal 1.0486 ns, so the
+model's nominal arc itself reads about 12.6 ps late for the earliest APB
+output. On release 1.4 the same figures were 7 ps apart (0.981 and
+0.974 ns). The cause was not found; the characterization of the model's
+clock-to-output tables at the port's load and the clock's input slew is the
+first suspect. This is open: release 2.0 has no hand-off views until the
+model agrees with the block within the check's 10 ps.

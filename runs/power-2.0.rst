@@ -80,70 +80,125 @@ Every figure rests on the typical-corner Liberty of the cells and SRAMs and
 is an estimate. The 125 MHz revision has not been built on the new base, so
 its figures are only the estimates above.
 
+The base as built with the clock cells out of the partial keep-out (run
+r20d) read 67.70 mW (clock 14.84 mW) and 72.89 mW corrected at the tree
+stage, and 67.94 and 73.18 mW at 8.0 ns (run est20d), so it was routed.
+
+Final figures (record run rec20)
+--------------------------------
+
+The record run rec20 (``make signoff SIGNOFF_FLAGS=--record`` on r20d's
+layouts, commit 926a395) gave SIGNOFF PASS for both revisions with the
+goals check passing, and the project's SRAM power check passed on both.
+Typical corner, mW:
+
+===================  ========  =========  =====  ==============  ======  ==============
+revision             sign-off  corrected  clock  goal, clock     SRAMs   tree estimate
+===================  ========  =========  =====  ==============  ======  ==============
+1.4 base (rel14)     74.80     79.99      16.52  73.0, 17.4      6.76    -
+1.4 125 MHz (rel14)  75.31     80.55      16.75  75.6, 18.0      6.76    -
+2.0 base (rec20)     67.38     72.57      14.72  73.0, 17.4      6.76    67.70, 72.89
+2.0 125 MHz (rec20)  67.62     72.86      14.88  75.6, 18.0      6.76    67.94, 73.18
+===================  ========  =========  =====  ==============  ======  ==============
+
+"SRAMs" is the macros' power computed from the workload's reads and writes,
+which replaces the sign-off's 1.56 mW (1.52 mW at 125 MHz) in the corrected
+total. The tree stage's estimate read 0.32 mW high at both periods (0.49 mW
+on release 1.4, 0.29 mW on r20c). The base clears its goal by 0.43 mW on
+the corrected total and 5.62 mW on the sign-off's, its clock power by
+2.68 mW; the 125 MHz revision clears 75.6 mW by 2.74 mW corrected. The
+125 MHz revision, with its 1408-clock lines, reads 0.25 mW more than the
+base, 0.16 mW of it clock power; the parts were not separated.
+
+By kind, from the sign-off's power report, mW:
+
+===================  ========  =========  =======  ==========  =============  =====  ======
+revision             internal  switching  leakage  sequential  combinational  clock  macros
+===================  ========  =========  =======  ==========  =============  =====  ======
+1.4 base (rel14)     46.61     28.17      0.013    32.87       23.84          16.52  1.57
+1.4 125 MHz (rel14)  47.00     28.29      0.013    33.20       23.83          16.75  1.52
+2.0 base (rec20)     40.61     26.75      0.014    26.24       24.86          14.72  1.56
+2.0 125 MHz (rec20)  40.79     26.82      0.014    26.36       24.86          14.88  1.52
+===================  ========  =========  =======  ==========  =============  =====  ======
+
+The gates took 6.6 mW of sequential power (flip-flop clock pins and
+internal switching) and 1.8 mW of clock power off the base, and gave back
+1.0 mW of combinational power, mostly the ring's read multiplexer and the
+repeaters on its output.
+
 Where the power went
 --------------------
 
-``scripts/power_breakdown.py`` on run rel14's and run r20a's sign-off
-reports, base revision, mW, typical corner:
+``scripts/power_breakdown.py`` on the sign-off reports of runs rel14 and
+rec20, both revisions, mW, typical corner:
 
-========================================  ==========  ==========  ==========
-unit                                      1.4, rel14   2.0, r20a      change
-========================================  ==========  ==========  ==========
-knot loader                                    0.984       0.973      -0.011
-bank 0 logic                                   0.543       0.116      -0.427
-bank 1 logic                                   0.524       0.100      -0.424
-bank 2 logic                                   0.576       0.194      -0.382
-bank 3 logic                                   0.588       0.187      -0.401
-bank 4 logic                                   0.577       0.197      -0.380
-bank 0 macros                                  0.150       0.150      +0.000
-bank 1 macros                                  0.150       0.150      +0.000
-bank 2 macros                                  0.422       0.421      -0.001
-bank 3 macros                                  0.421       0.421      +0.000
-bank 4 macros                                  0.421       0.422      +0.001
-vertical stage                                 2.581       2.538      -0.043
-window                                         1.680       1.566      -0.114
-video timing and sync delay line               0.940       0.755      -0.185
-horizontal array                              20.558      20.612      +0.054
-gray stage                                    16.413      14.088      -2.325
-apply and clip                                 0.786       0.983      +0.197
-register file and configuration crossing       2.496       0.683      -1.813
-reset synchronizers                            0.015       0.015      +0.000
-clock trees                                   16.446      14.643      -1.803
-spare cells                                    0.423       0.417      -0.006
-flow: repair buffers                           6.683       7.561      +0.878
-flow: hold buffers                             0.311       0.210      -0.101
-flow: port buffers                             0.104       0.111      +0.007
-total                                         74.796      67.514      -7.282
-========================================  ==========  ==========  ==========
+========================================  ======  ======  ======  =======  =======  ======
+unit                                      1.4     2.0     change  1.4      2.0      change
+                                          base    base            125 MHz  125 MHz
+========================================  ======  ======  ======  =======  =======  ======
+knot loader                               0.984   0.970   -0.014  1.015    1.001    -0.014
+bank 0 logic                              0.543   0.116   -0.427  0.559    0.116    -0.443
+bank 1 logic                              0.524   0.103   -0.421  0.541    0.104    -0.437
+bank 2 logic                              0.576   0.197   -0.379  0.593    0.198    -0.395
+bank 3 logic                              0.588   0.185   -0.403  0.605    0.185    -0.420
+bank 4 logic                              0.577   0.190   -0.387  0.594    0.190    -0.404
+bank 0 macros                             0.150   0.150   +0.000  0.146    0.146    +0.000
+bank 1 macros                             0.150   0.150   +0.000  0.146    0.146    +0.000
+bank 2 macros                             0.422   0.421   -0.001  0.409    0.408    -0.001
+bank 3 macros                             0.421   0.421   +0.000  0.408    0.408    +0.000
+bank 4 macros                             0.421   0.421   +0.000  0.409    0.409    +0.000
+vertical stage                            2.581   2.538   -0.043  2.587    2.541    -0.046
+window                                    1.680   1.575   -0.105  1.682    1.576    -0.106
+video timing and sync delay line          0.940   0.746   -0.194  0.960    0.760    -0.200
+horizontal array                          20.558  20.612  +0.054  20.576   20.629   +0.053
+gray stage                                16.413  14.097  -2.316  16.494   14.128   -2.366
+apply and clip                            0.786   0.991   +0.205  0.795    1.000    +0.205
+register file and configuration crossing  2.496   0.689   -1.807  2.563    0.692    -1.871
+reset synchronizers                       0.015   0.015   +0.000  0.015    0.015    +0.000
+clock trees                               16.446  14.553  -1.893  16.676   14.712   -1.964
+spare cells                               0.423   0.420   -0.003  0.437    0.433    -0.004
+flow: repair buffers                      6.683   7.516   +0.833  6.683    7.522    +0.839
+flow: hold buffers                        0.311   0.190   -0.121  0.311    0.190    -0.121
+flow: port buffers                        0.104   0.111   +0.007  0.104    0.111    +0.007
+total                                     74.796  67.376  -7.420  75.306   67.622   -7.684
+========================================  ======  ======  ======  =======  =======  ======
+
+Tie cells, antenna diodes and filler read 0.000 mW in all four. The 42 RTL
+clock gates take 0.165 mW in the base, counted with their units.
 
 The banks saved 2.0 mW (2.3 planned), the crossing 1.8 mW (1.8 planned),
-the gray stage 2.3 mW (about 2.5 planned) and the clock trees 1.8 mW
+the gray stage 2.3 mW (about 2.5 planned) and the clock trees 1.9 mW
 (about 2 planned, from the subtrees that now rest). Part of the ring's saving goes back
 into wires: the ring sits near the pixel input, so its output crosses the
 core to the apply stage on repeaters, where the shift register carried each
-pair across in seven short hops. The repair buffers rose by 0.88 mW and the
-apply stage's inputs by 0.20 mW. The tree has 99 of the builder's delay
-buffers against 39 (1.28 against 0.49 mW in the estimate), which balance
-the new gated subtrees against the free branches.
+pair across in seven short hops. The repair buffers rose by 0.83 mW and the
+apply stage's inputs by 0.21 mW. The tree has 95 of the builder's delay
+buffers against 39 in release 1.4, which balance the new gated subtrees
+against the free branches. The r20a breakdown that the first version of
+this record gave differs from rec20's by less than 0.1 mW in every unit.
 
 Candidates left
 ---------------
 
-``scripts/gating_candidates.py`` on run r20a's report and the locked
-testbench's workload: of the flip-flops on the free-running ``clk``, 146 in
-22 groups have a load enable (0.72 mW, of which gates would save 0.08 mW),
-332 in 36 groups load on every edge (2.18 mW: the pixel input and output
-registers, P1, the loader's row state, the sync delay line, the gates'
-enables and the synchronizers), and 75 are spares (0.42 mW). Release 1.4
-had 1,848 flip-flops on ``clk`` with 10.91 mW. What is left is the
-loader's queue, which stays on the free clock by rule, and single bits.
+``scripts/gating_candidates.py`` on run rec20's base report and the locked
+testbench's workload (loads counted on the gated RTL): of the flip-flops on
+the free-running ``clk``, 146 in 22 groups have a load enable (0.72 mW, of
+which gates would save 0.08 mW), 332 in 36 groups load on every edge
+(2.16 mW: the pixel input and output registers, P1, the loader's row state,
+the sync delay line, the gates' enables and the synchronizers), and 75 are
+spares (0.42 mW). Release 1.4 had 1,848 flip-flops on ``clk`` with
+10.91 mW. What is left is the loader's queue, which stays on the free clock
+by rule, and single bits. Beyond gating, the largest contributors left are
+the horizontal array (20.6 mW, which loads every edge while video is
+active), the repair buffers (7.5 mW) and the tree's balancing delay
+buffers; none was changed, since both goals are met.
 
 Not checked
 -----------
 
-- No whole sign-off of a gated layout has run: the power figures come from
-  runs of the power group alone, and the goals check did not judge them.
-- The breakdown of the 125 MHz revision and its final power wait for the ECO
-  rounds on the new base.
+- Every figure rests on the typical-corner Liberty of the cells and SRAMs
+  and on the workload's window, and is an estimate of the silicon's power.
 - The window, as in release 1.4, leaves out the vertical blanking, the
   loading of the first rows and APB writes.
+- The clean ``--release`` run of release 2.0 has not been made; the
+  figures above come from the record run on the layouts of run r20d.

@@ -58,3 +58,7 @@ fp25,"floorplan and placement with the partial keep-out at 25%: south row 41% an
 fp15,"floorplan and placement with the partial keep-out at 15%: south row 39% and 39%, north 33%, floorplan check passes",2370.72 x 1186.92,8.0,-0.151,,,none,,,53.4,61,layout-2.0.rst
 est20c,"make power-estimate on r20c's 5_cts: 67.71 mW (clock 14.85), corrected 72.90 at 8.2815 ns; 67.96 and 73.20 mW at 8.0 ns",2370.72 x 1186.92,8.2815,,,,,,,,,power-2.0.rst
 r20c,"base from the floorplan with the partial keep-out at 15% and the leaf mark 0.17 ns (0c6b2db's flow), signoff --only parasitics,slack,clocks,electrical,power: 67.42 mW (clock 14.73), corrected 72.61; clock slew 104.4 ps; router markers 0; final layout fails the floorplan check at 45% and 42% (clock buffers of the capture gates)",2370.72 x 1186.92,8.2815,+0.091,0,+0.027,none,0,933131,55.4,0,layout-2.0.rst
+est20d,"make power-estimate on r20d's 5_cts: 67.70 mW (clock 14.84), corrected 72.89 at 8.2815 ns; 67.94 and 73.18 mW at 8.0 ns; less the 0.49 mW error 72.40 and 72.69 corrected",2370.72 x 1186.92,8.2815,,,,,,,,,power-2.0.rst
+r20d,"base from the floorplan with clock cells moved out of the partial keep-out in the tree stage and spares 44 um beyond the pin edges (18c5c75's flow), flow's final figures: +0.440 ns at 8.2815, +0.159 ns at 8.0; south row band 37% and 35% in the final layout; router markers 0",2370.72 x 1186.92,8.2815,+0.440,0,+0.024,none,0,932874,55.4,0,layout-2.0.rst
+rec20,"make signoff SIGNOFF_FLAGS=--record of 926a395 on r20d's layouts: SIGNOFF PASS demura (31 passed) and demura_eco (32 passed), goals and faults passing, runs/signoff.csv renewed; base 67.38 mW (clock 14.72), corrected 72.57; 125 MHz 67.62 mW (clock 14.88), corrected 72.86, setup +0.006 ns at 8.0; ECO round 1 resized 27 cells (0.04%); all own steps passed; hand-off failed: APB early clock-to-output of the model 12 ps from the block's at the slow corner (check holds 10 ps)",2370.72 x 1186.92,8.2815,+0.125,0,+0.014,none,0,932870,55.4,0,layout-2.0.rst
+gc20,"scripts/gating_checks.tcl on rec20's layouts at 8.0 ns: 42 gates, worst setup +0.166 ns (base) and +0.257 ns (125 MHz) at the slow corner, worst hold +0.322 and +0.323 ns at the fast corner; fails on 21 gates at 3.0 ns",2370.72 x 1186.92,8.0,+0.166,,+0.322,,,,,,layout-2.0.rst

@@ -4,7 +4,7 @@ The demura interpolator corrects the mura of a QHD LCD panel inside the monitor'
 
 ![Routed layout of the base revision](doc/images/layout_1.2.png)
 
-*Routed layout of the base revision of release 1.2 (run r12; 2370.72 x 1186.92 um core), written by `flow/gds.py` and scaled to 800 pixels with ImageMagick: macros in two rows along the north and south edges with their pins towards the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap. The routed layout of release 2.0's gated RTL (run r20c, not signed off) is `doc/images/layout_2.0.png`, and its clock trees are drawn in `doc/images/clock_tree_2.0.png` (`flow/clock_tree_report.py` and `flow/clock_tree_picture.py`; trunks red, leaves blue, SRAM taps green).*
+*Routed layout of the base revision of release 1.2 (run r12; 2370.72 x 1186.92 um core), written by `flow/gds.py` and scaled to 800 pixels with ImageMagick: macros in two rows along the north and south edges with their pins towards the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap. The routed base of release 2.0 (run r20d, SIGNOFF PASS in run rec20, release not yet made) is `doc/images/layout_2.0.png`, and its clock trees are drawn in `doc/images/clock_tree_2.0.png` (`flow/clock_tree_report.py` and `flow/clock_tree_picture.py`; trunks red, leaves blue, SRAM taps green, clock gates orange).*
 
 ## Deliverables
 
@@ -24,26 +24,25 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
-**Release 2.0 is in progress** on main and is **not signed off**. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals (`runs/power-2.0.rst`, `runs/layout-2.0.rst`). What stands so far:
+**Release 2.0 is in progress** on main and is **not signed off**: both revisions of its new base gave SIGNOFF PASS in the record run, but the hand-off views fail the project's read-back of the Liberty model, and the clean `--release` run has not been made. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals (`runs/power-2.0.rst`, `runs/layout-2.0.rst`). What stands:
 
 - The rule of release 1.3 (a line with a knot row that is not valid passes unchanged) is in the RTL (`rtl/dm_timing.sv`), the testbench is the specification's locked one (release 1.4's with the rule), and the two faults of the rule (`tests/faults/fix_*.patch`) are planted in both revisions' configurations.
-- 27 new clock gates stop 1,499 flip-flops of `clk` when they do not load, and the gray stage's pixel delay is a ring of seven entries, each clocked once in seven edges (the specification's section "Clock gates for power", with the decision on every gating candidate of release 1.4). The locked testbench passes all twelve runs, with 99.68% of lines and 99.26% of branches covered and mutants caught at 96.7% and 90%, the same three survivors (now numbered 17, 95 and 105) still proved redundant by `tests/formal/run.sh` (run s3m).
-- Each changed part is proved equal to its ungated version of commit 12b363d by k-induction, the five banks with the vertical stage together (`make gate-proofs`, run gp1, `runs/proofs-2.0.rst`), and a reset of `clk` alone during a bank read leaves every output as the ungated RTL gives it (`make reset-test`, run rs20, `runs/reset-2.0.rst`). Both run in CI and `make signoff`, each with its planted faults. The nine scan chains of the gated netlist shift clean with every gate open in shift (`tests/scan/run.sh` on a placed database of the gated RTL).
-- The power estimate before routing takes its activity from the workload on the synthesized netlist (`make power-estimate`) and read 0.49 mW high at the tree stage on release 1.4's layout (run est14, `runs/estimate-rel14.rst`). Every layout of the gated RTL was routed only after its estimate at the tree stage, less that error, cleared both goals.
-- The flow's wire RC is fitted again on the first routed layout of the gated RTL (run r20a), with every layer given a resistance and the estimates' via count corrected (`flow/rc_fitted.tcl`, run rcf20). The tree stage gives a buffer to any clock gate left with more than 4 loads, and the finish stage checks every clock leaf driver on the sign-off's extraction against 0.17 ns at the slow corner and repairs those over it.
-- Three layouts of the gated RTL were read by the sign-off's parasitics, timing, clock and power groups only (r20a from commit 779a5e2 with the finish stage of 103ee63, r20b from b159f48, r20c from 0c6b2db, whose RTL, constraints and flow are main's), typical-corner power:
+- 27 new clock gates stop 1,499 flip-flops of `clk` when they do not load, and the gray stage's pixel delay is a ring of seven entries, each clocked once in seven edges (the specification's section "Clock gates for power", with the decision on every gating candidate of release 1.4). The locked testbench passes all twelve runs, with 99.68% of lines and 99.26% of branches covered and mutants caught at 96.7% and 90%, the same three survivors (now numbered 17, 95 and 105) still proved redundant by `tests/formal/run.sh` (run s3m; the record run's mutants check found the same three).
+- Each changed part is proved equal to its ungated version of commit 12b363d by k-induction, the five banks with the vertical stage together (`make gate-proofs`, run gp1, `runs/proofs-2.0.rst`), and a reset of `clk` alone during a bank read leaves every output as the ungated RTL gives it (`make reset-test`, run rs20, `runs/reset-2.0.rst`). Both run in CI and `make signoff`, each with its planted faults.
+- The power estimate before routing takes its activity from the workload on the synthesized netlist (`make power-estimate`) and read 0.49 mW high at the tree stage on release 1.4's layout (run est14, `runs/estimate-rel14.rst`). Every layout of the gated RTL was routed only after its estimate at the tree stage, less that error, cleared both goals; on the base of 2.0 it read 0.32 mW high at both periods (est20d).
+- The flow's wire RC is fitted again on the first routed layout of the gated RTL (run r20a), with every layer given a resistance and the estimates' via count corrected (`flow/rc_fitted.tcl`, run rcf20). The tree stage gives a buffer to any clock gate left with more than 4 loads and moves every clock gate and every cell it adds out of the macros' partial keep-out, the spare modules stand beyond it, and the finish stage checks every clock leaf driver on the sign-off's extraction against 0.17 ns at the slow corner and repairs those over it.
+- The base of release 2.0 is run r20d (flow of commit 18c5c75, 8 threads, from the floorplan), and its 125 MHz revision ECO round 1 on it, which resized 27 cells (0.04% of 66,846 logic instances; the ECO table restarts from this base, `runs/eco.rst`). Run rec20, `make signoff SIGNOFF_FLAGS=--record` of commit 926a395 on those layouts, gave **SIGNOFF PASS** for `demura` and `demura_eco`, goals and faults included, renewed `runs/signoff.csv`, and passed every own check of `make signoff` (the SRAM power check on both); it failed at the hand-off views. Typical-corner power and sign-off timing:
 
-| layout | power, clock | corrected (SRAMs from accesses) | goal | setup at 8.2815 ns | hold | clock slew |
+| layout | power, clock | corrected (SRAMs from accesses) | goal | setup | hold (fast) | clock slew |
 |---|---|---|---|---|---|---|
-| release 1.4 base (rel14) | 74.80, 16.52 mW | 79.99 mW | 73.0 / 17.4 mW | +0.124 ns | +0.020 ns | 134.0 ps |
-| r20a, gated RTL, release 1.1's wire RC | 67.51, 14.81 mW | 72.71 mW | 73.0 / 17.4 mW | +0.297 ns | +0.039 ns | 123.5 ps |
-| r20b, new wire RC | 67.50, 14.81 mW | 72.70 mW | 73.0 / 17.4 mW | +0.069 ns | +0.024 ns | 132.5 ps |
-| r20c, partial keep-out at 15%, leaf mark 0.17 ns | 67.42, 14.73 mW | 72.61 mW | 73.0 / 17.4 mW | +0.091 ns | +0.027 ns | 104.4 ps |
+| release 1.4 base (rel14) | 74.80, 16.52 mW | 79.99 mW | 73.0 / 17.4 mW | +0.124 ns at 8.2815 | +0.020 ns | 134.0 ps |
+| release 1.4 125 MHz (rel14) | 75.31, 16.75 mW | 80.55 mW | 75.6 / 18.0 mW | +0.102 ns at 8.0 | +0.020 ns | 134.0 ps |
+| **2.0 base (rec20)** | **67.38, 14.72 mW** | **72.57 mW** | 73.0 / 17.4 mW | +0.125 ns at 8.2815 | +0.014 ns | 109.4 ps |
+| **2.0 125 MHz (rec20)** | **67.62, 14.88 mW** | **72.86 mW** | 75.6 / 18.0 mW | +0.006 ns at 8.0 | +0.014 ns | 109.4 ps |
 
-  The first two are not the base of release 2.0: both break the project's floorplan check along the south macro row (42% and 41% of cells in the partial keep-out, against 40%), which CI caught. The partial keep-out is now held to 15% in global placement (39%, run fp15), and the base was built again from the floorplan as run r20c (flow of commit 0c6b2db, at 8 threads; read by the same groups only): 67.42 mW with 14.73 mW of clock power, 72.61 mW corrected, setup +0.091 ns at 8.2815 ns, hold +0.027 ns at the fast corner, clock slew at the registers 104.4 ps (release 1.1: 111.7 ps) and port skew 0.41 ns, no router marker. Its placement passes the floorplan check (39% and 39%), but its final layout does not: the tree stage puts the capture gates' clock buffers beside the capture flip-flops, in the partial keep-out, which then holds 45% and 42% of cells. That is the next fix, in the tree stage, before the base can be signed off.
-- At the tree stage the base r20c's estimate read 67.71 mW and 72.90 mW corrected at 8.2815 ns, 0.29 mW above its sign-off, and 67.96 and 73.20 mW at 8.0 ns against the 125 MHz revision's 75.6 mW (run est20c).
+  Both revisions: static IR drop 0.068% at most, DRC, LVS and antenna clean, port skew 0.42 ns against 0.5 ns, utilization 55.4% by the sign-off and 55.2% by the project's floorplan check, whose partial keep-out along the south macro row holds 37% and 35% of cells against 40%. The 42 clock gates meet their gating checks at 8.0 ns at both corners on both layouts, the worst at +0.166 ns of setup (base) and +0.322 ns of hold (`scripts/gating_checks.tcl`, run gc20). Earlier layouts of the gated RTL (r20a, r20b, r20c) broke the floorplan check and are not the base; they are in `runs/layout-2.0.rst`. The layout is drawn in `doc/images/layout_2.0.png` and its clock trees, with the gates, in `doc/images/clock_tree_2.0.png`.
 
-Open for release 2.0: clock cells out of the partial keep-out in the tree stage and the base built again, its whole sign-off, the 125 MHz revision by ECO rounds on it (the ECO table restarts from the 2.0 base), the `--record` and `--release` runs, the hand-off views, the released checksums and the list of released stage inputs. The power margin is small: the corrected totals of r20a, r20b and r20c were 0.29, 0.30 and 0.39 mW under the base's goal. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is signed off, the figures below are those of the releases named.
+Open for release 2.0: the hand-off views, whose Liberty model reads the APB outputs' early clock-to-output 12 ps after the block at the slow corner against the read-back check's 10 ps (`scripts/handoff_check_lib.tcl`; release 1.4 was 7 ps apart; cause not found); the clean `make signoff SIGNOFF_FLAGS=--release` of the commit that fixes it, with `runs/release-2.0.rst`; the released checksums (`eco/fix/released.sha256`) and the list of released stage inputs (`scripts/released_inputs.sh`, out of `make signoff` until then), renewed from that run. The 125 MHz revision's setup margin is small (+0.006 ns): its worst endpoint ends on a gate of the largest size driving 0.212 pF of wire, which only an added buffer would improve. The base's power margin is 0.43 mW on the corrected total. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is signed off, the figures below are those of the releases named.
 
 **Release 1.4** is commit eb993cb and is **not signed off**: each revision misses its total power goal on the new window, the base revisions by the sign-off's total and by the corrected one, the 125 MHz revisions by the corrected one. Run rel14, one clean `make signoff` of eb993cb from an empty build folder without `--release` (`runs/release-1.4.rst`), gave SIGNOFF OPEN for the base and the fixed base (open: the power goal) and SIGNOFF PASS for both 125 MHz revisions, passed every own check with the SRAM power check open on all four, and wrote every hand-off view. The four layouts are those of release 1.3, checked byte for byte (`eco/fix/released.sha256`, `signoff/fixed_layouts.sha256`), and every other target of release 1.3 stands. Power is now taken on a window of 16 whole lines, from the prefetch of line 16 to that of line 32, in which rows 5 and 6 of the knot table stream in at the nominal rate of the chip's flash loader (one word every 24 clocks), with DE high on 1280 clocks of each line (the specification's section "Power workload"). The 125 MHz revisions run their panel's 1408-clock lines. The power tool counts each SRAM's access energy from independent pin duties, at about the square of the read duty, so the project's check `scripts/macro_power.py` computes the macros' power from the workload's reads and writes and gives a corrected total, which the goals must hold as well. Figures of the record run rec14 (`runs/power-1.4.rst`), which run rel14 reproduced to the last digit, typical corner:
 
