@@ -276,12 +276,14 @@ insertion delays of the clock pins (``min_clock_tree_path`` and
 ``max_clock_tree_path``) are also nominal.
 
 Read with its SDC alone, each model gives the block's early and late
-clock-to-output within 9 ps, and always a little late. OpenSTA writes the
-block's wire to each output pin as the pin's capacitance (up to 4.2 fF in
-the slow model), and a timer adds it to the chip's load, although the table
-already holds it. The earliest APB output is therefore 7 ps later than the
-block's at the slow corner and 2 ps later at the fast corner (run r12, both
-revisions), which the chip's hold checks at its receivers do not see.
+clock-to-output to the picosecond (release 2.0's base and 125 MHz revision,
+run h20). OpenSTA writes the block's wire to each output pin as the pin's
+capacitance (up to 4.2 fF in release 1.2's slow model), and a timer adds it to the chip's load,
+although the table already holds it; up to release 1.4 the models kept it,
+and read the earliest APB output 7 ps late at the slow corner. From release
+2.0 every output pin of the delivered models has zero capacitance
+(``flow/handoff_ocv.py``), so the chip's own wire and receivers are the
+whole load on an output.
 
 Antenna figures
 ~~~~~~~~~~~~~~~

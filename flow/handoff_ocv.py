@@ -1,4 +1,10 @@
-"""Setup and hold checks of a timing model moved to the block's derated figures, port by port."""
+"""Setup and hold checks of a timing model moved to the block's derated figures, port by port, and the output
+pins' capacitance set to zero.
+
+OpenSTA's model gives each output pin the capacitance of the block's own pin, while its clock-to-output tables,
+indexed by the load outside the block, already carry the block's output wire and pin. A reader counts the
+pin's capacitance into the load as well, which read the earliest APB output of release 2.0's base 12.6 ps late
+(0.0031 pF on top of the SDC's 0.010 pF), so the output pins carry no capacitance in the delivered model."""
 import argparse
 import re
 import sys
@@ -152,6 +158,21 @@ def main():
             indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
             lines[number] = f'{indent}values("{value + derated - nominal:.5f}");'
 
+    # Output pins: no capacitance of their own, since the delay tables hold it (see the docstring)
+    outputs = 0
+    for group in cells[0].children:
+        for pin in ([group] if group.name == "pin" else group.children if group.name == "bus" else []):
+            if pin.attributes.get("direction", (None,))[0] != "output":
+                continue
+            if "capacitance" not in pin.attributes:
+                raise ValueError(f"line {pin.line + 1}: output pin {pin.arguments[0]} without a capacitance")
+            number = pin.attributes["capacitance"][1]
+            indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
+            lines[number] = f"{indent}capacitance : 0.0000;"
+            outputs += 1
+    if outputs == 0:
+        raise ValueError("no output pin in the model")
+
     measured = {key[1:] for key in figures}
     if measured - used:
         missing = sorted(measured - used)
@@ -163,7 +184,8 @@ def main():
             values = [shift for key, shift in shifts.items() if key[1] == clock and key[2] == kind]
             if values:
                 print(f"{kind} at {clock}: {len(values)} tables moved by {min(values):+.5f} to {max(values):+.5f} ns")
-    print(f"{arguments.output}: {len(shifts)} check tables at the block's derated figures")
+    print(f"{arguments.output}: {len(shifts)} check tables at the block's derated figures, "
+          f"{outputs} output pins without capacitance")
 
 
 if __name__ == "__main__":

@@ -445,3 +445,39 @@ base's byte for byte, since the round touched no cell on a pin's net.
 Not checked: the CDL was not run through LVS and the abstract was not placed
 in a top other than the antenna read-back's. The spare gates' open outputs
 were checked only as open pins in both netlists, not by a chip's LVS tool.
+
+Release 2.0: output pins without capacitance (run h20)
+------------------------------------------------------
+
+The record run rec20 of release 2.0 failed at the hand-off views: read back
+with its SDC, each revision's slow model gave the earliest APB output at
+1.008 ns early with derates, against the block's 0.996 ns, 12 ps apart
+where the read-back check holds 10 ps. The block's figure is 0.95 of its
+nominal 1.0486 ns, and the model's table for ``apb_prdata[2]`` gives
+1.0486 ns at the SDC's 10 fF too; the reader had added the pin's own
+3.1 fF to the load (``report_net``: 13.1 fF on the port's net), which the
+table already holds, and with 6.9 fF set on the port it gave 0.9962 ns.
+This is the pin capacitance that the sections above left as OpenSTA wrote
+it. ``flow/handoff_ocv.py`` now writes every output pin of the delivered
+model with zero capacitance. Run h20, ``make handoff-all`` on rec20's
+layouts after that change, wrote every view of both revisions and passed
+every read-back; the model's clock-to-output now equals the block's at all
+three corners, early and late (base, ns)::
+
+  apb_out clock_to_output_early: model with derates 0.996 ns, block with derates 0.996 ns  (slow)
+  apb_out clock_to_output_early: model with derates 0.613 ns, block with derates 0.613 ns  (typical)
+  apb_out clock_to_output_early: model with derates 0.401 ns, block with derates 0.401 ns  (fast)
+
+The comparison of the base's model with the block, ns::
+
+  corner           ports      figure           model   block, nominal  block, 5% OCV  held to
+  slow_1p08V_125C  pixel_in   setup            -1.162  -1.347          -1.162         5% OCV
+  slow_1p08V_125C  apb_in     hold             0.042   -0.002          0.042          5% OCV
+  slow_1p08V_125C  pixel_out  clock_to_output  4.129   4.129           4.335          nominal
+  slow_1p08V_125C  apb_out    clock_to_output  1.483   1.483           1.557          nominal
+  fast_1p32V_m40C  apb_in     hold             0.033   0.015           0.033          5% OCV
+  fast_1p32V_m40C  apb_out    clock_to_output  0.572   0.572           0.601          nominal
+
+and the model as OpenSTA writes it, without derates on its checks, still
+fails the same comparison on 18 of 27 figures. The views of release 2.0
+are to be written again by its clean release run.

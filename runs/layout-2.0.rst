@@ -306,10 +306,14 @@ outputs' early figure at the slow corner came out 12 ps apart::
 
   apb_out clock_to_output_early: model with derates 1.008 ns, block with derates 0.996 ns, more than 10 ps apart
 
-The block's figure is exactly 0.95 of its nominal 1.0486 ns, so the
-model's nominal arc itself reads about 12.6 ps late for the earliest APB
-output. On release 1.4 the same figures were 7 ps apart (0.981 and
-0.974 ns). The cause was not found; the characterization of the model's
-clock-to-output tables at the port's load and the clock's input slew is the
-first suspect. This is open: release 2.0 has no hand-off views until the
-model agrees with the block within the check's 10 ps.
+The block's figure is exactly 0.95 of its nominal 1.0486 ns. The model's
+table gives the same nominal figure at the SDC's 10 fF, but the reader adds
+the output pin's own 3.1 fF, which the table already holds. The delivered
+model's output pins now have zero capacitance (``flow/handoff_ocv.py``),
+and ``make handoff-all`` on rec20's layouts then wrote every view of both
+revisions and passed every read-back, with the model's early and late
+clock-to-output equal to the block's at all three corners (run h20, run
+record "Hand-off views of the base revision", section "Release 2.0:
+output pins without capacitance"). The record run itself
+ended with the hand-off's error; its sign-off verdicts and own checks
+stand, since the change touches only the hand-off's Liberty model.

@@ -62,3 +62,4 @@ est20d,"make power-estimate on r20d's 5_cts: 67.70 mW (clock 14.84), corrected 7
 r20d,"base from the floorplan with clock cells moved out of the partial keep-out in the tree stage and spares 44 um beyond the pin edges (18c5c75's flow), flow's final figures: +0.440 ns at 8.2815, +0.159 ns at 8.0; south row band 37% and 35% in the final layout; router markers 0",2370.72 x 1186.92,8.2815,+0.440,0,+0.024,none,0,932874,55.4,0,layout-2.0.rst
 rec20,"make signoff SIGNOFF_FLAGS=--record of 926a395 on r20d's layouts: SIGNOFF PASS demura (31 passed) and demura_eco (32 passed), goals and faults passing, runs/signoff.csv renewed; base 67.38 mW (clock 14.72), corrected 72.57; 125 MHz 67.62 mW (clock 14.88), corrected 72.86, setup +0.006 ns at 8.0; ECO round 1 resized 27 cells (0.04%); all own steps passed; hand-off failed: APB early clock-to-output of the model 12 ps from the block's at the slow corner (check holds 10 ps)",2370.72 x 1186.92,8.2815,+0.125,0,+0.014,none,0,932870,55.4,0,layout-2.0.rst
 gc20,"scripts/gating_checks.tcl on rec20's layouts at 8.0 ns: 42 gates, worst setup +0.166 ns (base) and +0.257 ns (125 MHz) at the slow corner, worst hold +0.322 and +0.323 ns at the fast corner; fails on 21 gates at 3.0 ns",2370.72 x 1186.92,8.0,+0.166,,+0.322,,,,,,layout-2.0.rst
+h20,"make handoff-all on rec20's layouts with the delivered models' output pins at zero capacitance (flow/handoff_ocv.py): every view of both revisions written, every read-back passing, the model's clock-to-output equal to the block's at all corners (APB early 0.996 ns at the slow corner, was 1.008 against 0.996)",2370.72 x 1186.92,,,,,,,,,,handoff.rst

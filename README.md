@@ -24,14 +24,14 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
-**Release 2.0 is in progress** on main and is **not signed off**: both revisions of its new base gave SIGNOFF PASS in the record run, but the hand-off views fail the project's read-back of the Liberty model, and the clean `--release` run has not been made. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals (`runs/power-2.0.rst`, `runs/layout-2.0.rst`). What stands:
+**Release 2.0 is in progress** on main and is **not signed off**: both revisions of its new base gave SIGNOFF PASS in the record run, and their hand-off views pass every read-back since the fix below, but the clean `--release` run of one commit has not been made. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals (`runs/power-2.0.rst`, `runs/layout-2.0.rst`). What stands:
 
 - The rule of release 1.3 (a line with a knot row that is not valid passes unchanged) is in the RTL (`rtl/dm_timing.sv`), the testbench is the specification's locked one (release 1.4's with the rule), and the two faults of the rule (`tests/faults/fix_*.patch`) are planted in both revisions' configurations.
 - 27 new clock gates stop 1,499 flip-flops of `clk` when they do not load, and the gray stage's pixel delay is a ring of seven entries, each clocked once in seven edges (the specification's section "Clock gates for power", with the decision on every gating candidate of release 1.4). The locked testbench passes all twelve runs, with 99.68% of lines and 99.26% of branches covered and mutants caught at 96.7% and 90%, the same three survivors (now numbered 17, 95 and 105) still proved redundant by `tests/formal/run.sh` (run s3m; the record run's mutants check found the same three).
 - Each changed part is proved equal to its ungated version of commit 12b363d by k-induction, the five banks with the vertical stage together (`make gate-proofs`, run gp1, `runs/proofs-2.0.rst`), and a reset of `clk` alone during a bank read leaves every output as the ungated RTL gives it (`make reset-test`, run rs20, `runs/reset-2.0.rst`). Both run in CI and `make signoff`, each with its planted faults.
 - The power estimate before routing takes its activity from the workload on the synthesized netlist (`make power-estimate`) and read 0.49 mW high at the tree stage on release 1.4's layout (run est14, `runs/estimate-rel14.rst`). Every layout of the gated RTL was routed only after its estimate at the tree stage, less that error, cleared both goals; on the base of 2.0 it read 0.32 mW high at both periods (est20d).
 - The flow's wire RC is fitted again on the first routed layout of the gated RTL (run r20a), with every layer given a resistance and the estimates' via count corrected (`flow/rc_fitted.tcl`, run rcf20). The tree stage gives a buffer to any clock gate left with more than 4 loads and moves every clock gate and every cell it adds out of the macros' partial keep-out, the spare modules stand beyond it, and the finish stage checks every clock leaf driver on the sign-off's extraction against 0.17 ns at the slow corner and repairs those over it.
-- The base of release 2.0 is run r20d (flow of commit 18c5c75, 8 threads, from the floorplan), and its 125 MHz revision ECO round 1 on it, which resized 27 cells (0.04% of 66,846 logic instances; the ECO table restarts from this base, `runs/eco.rst`). Run rec20, `make signoff SIGNOFF_FLAGS=--record` of commit 926a395 on those layouts, gave **SIGNOFF PASS** for `demura` and `demura_eco`, goals and faults included, renewed `runs/signoff.csv`, and passed every own check of `make signoff` (the SRAM power check on both); it failed at the hand-off views. Typical-corner power and sign-off timing:
+- The base of release 2.0 is run r20d (flow of commit 18c5c75, 8 threads, from the floorplan), and its 125 MHz revision ECO round 1 on it, which resized 27 cells (0.04% of 66,846 logic instances; the ECO table restarts from this base, `runs/eco.rst`). Run rec20, `make signoff SIGNOFF_FLAGS=--record` of commit 926a395 on those layouts, gave **SIGNOFF PASS** for `demura` and `demura_eco`, goals and faults included, renewed `runs/signoff.csv`, and passed every own check of `make signoff` (the SRAM power check on both); it then failed at the hand-off views, whose Liberty model read the earliest APB output 12 ps after the block at the slow corner against the read-back check's 10 ps. The reader added each output pin's own capacitance to the load, which the model's tables already hold; the delivered models' output pins now have none (`flow/handoff_ocv.py`), and `make handoff-all` on the same layouts wrote every view of both revisions with every read-back passing and the model's clock-to-output equal to the block's (run h20, `runs/handoff.rst`). Typical-corner power and sign-off timing:
 
 | layout | power, clock | corrected (SRAMs from accesses) | goal | setup | hold (fast) | clock slew |
 |---|---|---|---|---|---|---|
@@ -42,7 +42,7 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
   Both revisions: static IR drop 0.068% at most, DRC, LVS and antenna clean, port skew 0.42 ns against 0.5 ns, utilization 55.4% by the sign-off and 55.2% by the project's floorplan check, whose partial keep-out along the south macro row holds 37% and 35% of cells against 40%. The 42 clock gates meet their gating checks at 8.0 ns at both corners on both layouts, the worst at +0.166 ns of setup (base) and +0.322 ns of hold (`scripts/gating_checks.tcl`, run gc20). Earlier layouts of the gated RTL (r20a, r20b, r20c) broke the floorplan check and are not the base; they are in `runs/layout-2.0.rst`. The layout is drawn in `doc/images/layout_2.0.png` and its clock trees, with the gates, in `doc/images/clock_tree_2.0.png`.
 
-Open for release 2.0: the hand-off views, whose Liberty model reads the APB outputs' early clock-to-output 12 ps after the block at the slow corner against the read-back check's 10 ps (`scripts/handoff_check_lib.tcl`; release 1.4 was 7 ps apart; cause not found); the clean `make signoff SIGNOFF_FLAGS=--release` of the commit that fixes it, with `runs/release-2.0.rst`; the released checksums (`eco/fix/released.sha256`) and the list of released stage inputs (`scripts/released_inputs.sh`, out of `make signoff` until then), renewed from that run. The 125 MHz revision's setup margin is small (+0.006 ns): its worst endpoint ends on a gate of the largest size driving 0.212 pF of wire, which only an added buffer would improve. The base's power margin is 0.43 mW on the corrected total. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is signed off, the figures below are those of the releases named.
+Open for release 2.0: one clean `make signoff SIGNOFF_FLAGS=--release` of main from an empty build folder, with `runs/release-2.0.rst` (the record run and the hand-off run h20 each covered part of it, on layouts built by the same flow); the released checksums (`eco/fix/released.sha256`) and the list of released stage inputs (`scripts/released_inputs.sh`, out of `make signoff` until then), renewed from that run. The 125 MHz revision's setup margin is small (+0.006 ns): its worst endpoint ends on a gate of the largest size driving 0.212 pF of wire, which only an added buffer would improve. The base's power margin is 0.43 mW on the corrected total. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is signed off, the figures below are those of the releases named.
 
 **Release 1.4** is commit eb993cb and is **not signed off**: each revision misses its total power goal on the new window, the base revisions by the sign-off's total and by the corrected one, the 125 MHz revisions by the corrected one. Run rel14, one clean `make signoff` of eb993cb from an empty build folder without `--release` (`runs/release-1.4.rst`), gave SIGNOFF OPEN for the base and the fixed base (open: the power goal) and SIGNOFF PASS for both 125 MHz revisions, passed every own check with the SRAM power check open on all four, and wrote every hand-off view. The four layouts are those of release 1.3, checked byte for byte (`eco/fix/released.sha256`, `signoff/fixed_layouts.sha256`), and every other target of release 1.3 stands. Power is now taken on a window of 16 whole lines, from the prefetch of line 16 to that of line 32, in which rows 5 and 6 of the knot table stream in at the nominal rate of the chip's flash loader (one word every 24 clocks), with DE high on 1280 clocks of each line (the specification's section "Power workload"). The 125 MHz revisions run their panel's 1408-clock lines. The power tool counts each SRAM's access energy from independent pin duties, at about the square of the read duty, so the project's check `scripts/macro_power.py` computes the macros' power from the workload's reads and writes and gives a corrected total, which the goals must hold as well. Figures of the record run rec14 (`runs/power-1.4.rst`), which run rel14 reproduced to the last digit, typical corner:
 
