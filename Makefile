@@ -390,6 +390,15 @@ clock-power:
 	  > $(BUILD)/logs/$(POWER_STAGE)_power.log 2>&1 || { tail -20 $(BUILD)/logs/$(POWER_STAGE)_power.log; exit 1; }
 	@cat $(BUILD)/reports/$(POWER_STAGE)_power.txt
 
+# Estimate of the port registers' clock spread on one stage's database before routing, for ranking clock
+# trees beside the power estimate (POWER_STAGE and POWER_ODB pick the database; placement parasitics)
+.PHONY: port-skew-estimate
+port-skew-estimate:
+	PERIOD=8.2815 PORT_SKEW_ODB=$(POWER_ODB) PORT_SKEW_REPORT=$(BUILD)/reports/$(POWER_STAGE)_port_skew.txt \
+	  $(OPENROAD) flow/port_skew_estimate.tcl > $(LOGS)/$(POWER_STAGE)_port_skew.log 2>&1 \
+	  || { tail -20 $(LOGS)/$(POWER_STAGE)_port_skew.log; exit 1; }
+	@cat $(BUILD)/reports/$(POWER_STAGE)_port_skew.txt
+
 # Workload power estimate of one stage's database before routing, with the activity of a gate-level run of the
 # synthesized netlist on the testbench's workload window. POWER_STAGE picks the database and its parasitics
 # (5_cts placement, 6_grt global route; 4_place has no clock tree and reads far high); POWER_SPEF reads an

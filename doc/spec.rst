@@ -562,9 +562,12 @@ tried. The plan of the trees, by level:
 level                  plan
 =====================  ===================================================
 root                   the ``clk`` port at the middle of the south edge,
-                       then one ``sg13g2_buf_8``
-trunk                  ``sg13g2_buf_8`` at each branch point, with
-                       repeaters at most 100 um apart on long wires
+                       then one ``sg13g2_buf_4``
+trunk                  ``sg13g2_buf_4`` or ``sg13g2_buf_8`` at each branch
+                       point, with repeaters at most 100 um apart on long
+                       wires; the builder's characterization picks the
+                       buffer segment by segment, the 4x wherever it meets
+                       the slew and delay
 clock gates            the 43 gates of the RTL (``sg13g2_slgcp_1``), each
                        moved to the centre of the registers that it clocks;
                        its subtree is built from its output with the same
@@ -572,8 +575,8 @@ clock gates            the 43 gates of the RTL (``sg13g2_slgcp_1``), each
 leaves                 ``sg13g2_buf_4``, each driving a cluster of at most 8
                        sinks (Liberty's fanout limit) within 60 um, about
                        30 to 60 fF
-balancing              the builder's delay buffers (``sg13g2_buf_8``); no
-                       dummy loads
+balancing              the builder's delay buffers (``sg13g2_buf_4``, which
+                       it takes from the root buffer); no dummy loads
 SRAM clock taps        one ``sg13g2_buf_4`` for each macro, beside the
                        driver of the tree net that feeds it, so that net
                        gains one input pin; only a net with fewer than 8

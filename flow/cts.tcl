@@ -164,14 +164,25 @@ estimate_parasitics -placement
 # most 8 sinks. Left to itself the builder picks its leaf buffer once for the
 # whole design, as the smallest buffer that could drive a wire as long as the
 # core, which is the 16x; here the leaves get the 4x, which drives a cluster's
-# 30 to 60 fF, the trunk and its repeaters the 8x and each root the 8x, and
-# no dummy loads are added. Leaves that come out over their slew are upsized
-# below. Clock nets keep the default wire rule, since repair_timing after the
-# tree can stop on the tree's non-default rule (ODB-0445).
+# 30 to 60 fF, and no dummy loads are added. The trunk and its repeaters take
+# the 4x or the 8x segment by segment, as the builder's characterization finds
+# them to meet its slew and delay, and each root is a 4x, as are the delay
+# buffers that balance the gated subtrees' latencies, which the builder takes
+# from the root buffer. An 8x takes twice the 4x's internal energy a
+# transition and 2.3 times its input capacitance (8.6 against 3.7 fF at the
+# typical corner); with 8x trunks, roots and delay buffers the tree stage's
+# estimate gave 15.38 mW of clock power on the workload, and with this choice
+# 14.29 mW (runs est20e and ct21b in the record of the 2.0 layouts). An
+# all-4x trunk took 12.36 mW, but its mean latency rose from 3.2 to 4.1 ns
+# at the slow corner, the registers' spread from 0.8 to 1.4 ns, and the port
+# registers' spread from 0.21 to 0.38 ns against the sign-off's 0.5 ns
+# (ct21a). Leaves that come out over their slew are upsized below. Clock nets
+# keep the default wire rule, since repair_timing after the tree can stop on
+# the tree's non-default rule (ODB-0445).
 repair_clock_inverters
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_8} \
+  -root_buf sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \

@@ -171,4 +171,4 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - the directed reset test against the ungated RTL (`make reset-test`), the directed restart test with its control (`make restart-test`, `make restart-test-control`) and the clock gates' proofs with their planted faults (`make gate-proofs`),
 - `tests/bench/premise.sh` on the bench that the first step built (the workload's premise checks must fail on a short stream, with their own messages), and `tests/power/bad_inputs.sh` (the SRAM power check must fail on eight damaged inputs).
 
-`make signoff` rebuilds the base to GDS (with the post-route repair on the sign-off's extraction and the clock leaf check in its finish stage), runs the base's sign-off while the ECO rounds (`make eco`) run and then the sign-off command on the 125 MHz revision beside it, then the project's own checks on both final layouts (scan shift through every chain, four-state reset simulation, redundancy proofs, floorplan and utilization check, the ECO's extraction against the sign-off's, the premise checks, the SRAM power check on both sign-offs with its bad inputs, the directed reset test with its planted faults, the directed restart test with its control, the clock leaf check with its bad inputs, and the gating checks of every clock gate at 8.0 ns at both corners on both layouts, with a run at 3.0 ns that must fail), and writes the hand-off views of both revisions (`make handoff-all`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make bench`, `make early`, `make scan`, `make handoff`, `make reset-test` and `make reset-test-control`, `make restart-test` and `make restart-test-control`, `make clock-power` (an estimate of the workload power of one stage's database, from a sign-off run's activity, for ranking clock trees before routing), `make power-estimate` (the workload power of one stage's database before routing, `POWER_STAGE=5_cts` or `6_grt`, with activity from a gate-level run of the workload on the synthesized netlist, failing on any register or clock gate that the run does not name; `POWER_NETLIST`, `POWER_ODB`, `POWER_ESTIMATE` and `POWER_PERIOD` point it at any build, and `make power-estimate-bad` shows it failing on bad inputs), `make rc-fit` (fits the flow's wire RC to a sign-off run's extraction of a routed database and rewrites `flow/rc_fitted.tcl`) and `make rc-correlation` (the estimates against a sign-off run's extraction and slack on a routed database) and `make power-held` (each revision's power with the knot stream held off, a sign-off power run of its own in `build/power_held/`). The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
+`make signoff` rebuilds the base to GDS (with the post-route repair on the sign-off's extraction and the clock leaf check in its finish stage), runs the base's sign-off while the ECO rounds (`make eco`) run and then the sign-off command on the 125 MHz revision beside it, then the project's own checks on both final layouts (scan shift through every chain, four-state reset simulation, redundancy proofs, floorplan and utilization check, the ECO's extraction against the sign-off's, the premise checks, the SRAM power check on both sign-offs with its bad inputs, the directed reset test with its planted faults, the directed restart test with its control, the clock leaf check with its bad inputs, and the gating checks of every clock gate at 8.0 ns at both corners on both layouts, with a run at 3.0 ns that must fail), and writes the hand-off views of both revisions (`make handoff-all`) once all of that has passed. SIGNOFF_FLAGS passes `--record` or `--release` to the sign-off command, one at a time, since the command refuses both together. Other targets: `make synth`, `make place`, `make gds`, `make eco`, `make bench`, `make early`, `make scan`, `make handoff`, `make reset-test` and `make reset-test-control`, `make restart-test` and `make restart-test-control`, `make clock-power` (an estimate of the workload power of one stage's database, from a sign-off run's activity, for ranking clock trees before routing), `make power-estimate` (the workload power of one stage's database before routing, `POWER_STAGE=5_cts` or `6_grt`, with activity from a gate-level run of the workload on the synthesized netlist, failing on any register or clock gate that the run does not name; `POWER_NETLIST`, `POWER_ODB`, `POWER_ESTIMATE` and `POWER_PERIOD` point it at any build, and `make power-estimate-bad` shows it failing on bad inputs), `make port-skew-estimate` (on the same database, how far the registers on port paths stand from their clock's mean latency at each corner, on placement parasitics, for ranking clock trees before routing), `make rc-fit` (fits the flow's wire RC to a sign-off run's extraction of a routed database and rewrites `flow/rc_fitted.tcl`) and `make rc-correlation` (the estimates against a sign-off run's extraction and slack on a routed database) and `make power-held` (each revision's power with the knot stream held off, a sign-off power run of its own in `build/power_held/`). The physical stages and the ECO run at 8 threads (`FLOW_THREADS`, fixed, since another count gives another layout); `THREADS` sets the sign-off command's jobs elsewhere. `build/` is a scratch folder and may be a link.
