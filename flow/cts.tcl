@@ -174,11 +174,12 @@ estimate_parasitics -placement
 # estimate gave 15.38 mW of clock power on the workload, and with this choice
 # 14.29 mW (runs est20e and ct21b in the record of the 2.0 layouts). An
 # all-4x trunk took 12.36 mW, but its mean latency rose from 3.2 to 4.1 ns
-# at the slow corner, the registers' spread from 0.8 to 1.4 ns, and the port
-# registers' spread from 0.21 to 0.38 ns against the sign-off's 0.5 ns
-# (ct21a). Leaves that come out over their slew are upsized below. Clock nets
-# keep the default wire rule, since repair_timing after the tree can stop on
-# the tree's non-default rule (ODB-0445).
+# at the slow corner, the registers' spread from 0.8 to 1.4 ns, and
+# make port-skew-estimate put the port registers up to 0.54 ns from the mean,
+# over the sign-off's 0.5 ns, where this tree reads 0.45 ns (ct21a). Leaves
+# that come out over their slew are upsized below. Clock nets keep the
+# default wire rule, since repair_timing after the tree can stop on the
+# tree's non-default rule (ODB-0445).
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf sg13g2_buf_4 \

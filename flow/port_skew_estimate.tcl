@@ -1,12 +1,14 @@
 # Estimate of the port registers' clock spread on a database before routing, for ranking clock trees
 # PORT_SKEW_ODB: the database (5_cts or later). PORT_SKEW_REPORT: the report written.
-# A register is on a port path when a functional input port reaches its D pin, or its output reaches a
-# functional output port, through combinational cells only; the reset, test and scan ports and the clock
-# ports are left out. Each register's latency is the sign-off's own measure (the procedures that the SDC
+# A register is on a port path when an input port reaches its D or SCD pin, or its output reaches an
+# output port, through combinational cells only. The clock ports, the resets and the two test ports that
+# each mode holds by case analysis (scan_en, test_mode) are left out; the scan chains' ports count, in
+# func as in shift. Each register's latency is the sign-off's own measure (the procedures that the SDC
 # sources, midway between early and late), and each port register is set against the mean over all
 # registers of its clock, one corner at a time. Placement parasitics only, so every figure is an estimate;
-# the sign-off's clocks check is the judge (on release 2.0's base the estimate read 0.211 ns where the
-# sign-off gave 0.264 ns).
+# the sign-off's clocks check is the judge. On release 2.0's bases, at the slow corner, it read 0.247 ns
+# on r20e's tree stage where the sign-off gave 0.264 ns on the routed layout, and 0.453 ns on r21's
+# where the sign-off gave 0.387 ns (the run record of the 2.0 layouts).
 foreach name {PORT_SKEW_ODB PORT_SKEW_REPORT} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
@@ -35,7 +37,7 @@ set registers [dict create]
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   set net [$bterm getNet]
-  if {$net eq "NULL" || $port in $left_out || [string match scan_* $port]} {
+  if {$net eq "NULL" || $port in $left_out} {
     continue
   }
   set seen [dict create]
@@ -53,7 +55,7 @@ foreach bterm [$block getBTerms] {
         }
         dict set seen [$inst getName] 1
         if {[is_register $inst]} {
-          if {[[$iterm getMTerm] getName] eq "D"} {
+          if {[[$iterm getMTerm] getName] in {D SCD}} {
             dict set registers [plain [$inst getName]/CLK] "input $port"
           }
           continue
