@@ -172,7 +172,8 @@ estimate_parasitics -placement
 # transition and 2.3 times its input capacitance (8.6 against 3.7 fF at the
 # typical corner); with 8x trunks, roots and delay buffers the tree stage's
 # estimate gave 15.38 mW of clock power on the workload, and with this choice
-# 14.29 mW (runs est20e and ct21b in the record of the 2.0 layouts). An
+# 14.29 mW (runs est20e and ct21b, run record "Power with clock gates
+# (release 2.0)", section "Clock trunks of 4x buffers"). An
 # all-4x trunk took 12.36 mW, but its mean latency rose from 3.2 to 4.1 ns
 # at the slow corner, the registers' spread from 0.8 to 1.4 ns, and
 # make port-skew-estimate put the port registers up to 0.54 ns from the mean,
