@@ -615,9 +615,15 @@ first new base read 132.5 ps (run r20b). The stage fails if a leaf is still
 over its mark after the repair.
 
 Expected, at the slow corner: a mean clock arrival at the registers of about
-2.7 ns from the ``clk`` port, the registers' arrivals spread over about
-0.5 ns (gated and free branches together), and a port skew under 0.2 ns
-against the sign-off's 0.5 ns. Clock power on the workload is held to
+3.2 ns from the ``clk`` port, the registers' arrivals spread over about
+1.3 ns (gated and free branches together), and a port skew under 0.4 ns
+against the sign-off's 0.5 ns; the release 2.0 base read 3.203, 1.296 and
+0.387 ns (run rec21), the port skew at the banks' read-data capture
+registers, which end scan chains behind each bank's read gate. The 4x
+trunk segments and delay buffers took the tree stage's clock power
+estimate from 15.38 to 14.29 mW on the same placement; a trunk of 4x
+alone, at 12.36 mW, put those registers about 0.54 ns from the mean in
+the same estimate. Clock power on the workload is held to
 17.4 mW in the base revision and 18.0 mW in the 125 MHz revision, and total
 power to 73.0 and 75.6 mW, as goals of each revision's sign-off
 configuration.

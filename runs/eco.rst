@@ -221,3 +221,28 @@ fillers, put back 138 and passed ``--only frozen,equiv``::
 
 against the base's 67,077 logic instances. The sign-off read +0.099 ns at
 8.0 ns, so no further round was needed.
+
+Release 2.0: base with 4x clock trunks (run rec21)
+--------------------------------------------------
+
+The base was built again with 4x buffers in the clock trunks (run r21), so
+the table restarts from its final database, and ``make eco`` ran round 1,
+unchanged, on it in the record run rec21. At 8.0 ns the base had 32 failing
+endpoints, 16 ``mid_rows_v2`` registers of the vertical stage, 15
+``above_p2`` registers of the gray stage and one ``mid_rows_p2`` register of
+the horizontal array::
+
+    round 0: setup WNS -0.228 ns, TNS -2.621 ns (slow), hold WNS 0.011 ns (fast)
+
+Round 1 resized 58 cells (49 buffers, six inverters, one AOI and two NORs),
+removed 406 fillers, put back 385 and passed ``--only frozen,equiv``::
+
+    round  WNS ns  TNS ns  hold ns  added  removed  resized  moved  filler +/-  touched  total  total %  frozen, equiv
+     base  -0.228  -2.621    0.011      0        0        0      0       +0/-0        0      0     0.00              -
+        1   0.086   0.000    0.011      0        0       58      0   +385/-406       58     58     0.09     pass, pass
+
+against the base's 67,247 logic instances. The sign-off read +0.086 ns at
+8.0 ns, so no further round was needed. The base's worst paths at 8.0 ns
+are those of r20e, 0.14 ns further from their target, since the tree's
+latency spread grew (run record "New base of release 2.0: wire RC, clock
+trees and closure", section "Base with 4x clock trunks").

@@ -518,3 +518,15 @@ checks of ``flow/handoff_timing.tcl`` now search every end. Run h20e,
 ``make handoff-all`` on rec20e's layouts, wrote every view of both
 revisions and passed every read-back, and the model without derates still
 fails the comparison on 18 of 27 figures.
+
+Release 2.0: base with 4x clock trunks (run h21)
+------------------------------------------------
+
+The record run rec21 ended with ``make handoff-all`` on r21's layouts and
+its 125 MHz revision (run h21). It wrote every view of both revisions, and
+every read-back passed: the abstract with TopMetal1 obstructed in 283
+rectangles around 94 pin shapes and 12,325 TopMetal1 grid shapes covered,
+the models agreeing with the block within 10 ps at all three corners (the
+model without derates failing the comparison on 18 of 27 figures, as it
+must), and the netlist and model timing checks with a worst hold slack of
+0.010 ns at the fast corner on the model and 0.013 ns on the netlist.

@@ -225,7 +225,8 @@ hold delay cells (``reports/finish_repair.txt``). The flow's final figures:
 corner, 67,886 cells, 55.4% by the stage summary and 55.2% by the floorplan
 check's measure. The trees, with the gates as orange squares, are drawn in
 ``doc/images/clock_tree_2.0.png``, and the layout in
-``doc/images/layout_2.0.png``; both pictures are now of r20d.
+``doc/images/layout_2.0.png``; both pictures were then of r20d and are now
+of r21.
 
 Record run rec20: whole sign-off of both revisions
 --------------------------------------------------
@@ -332,8 +333,7 @@ r20e, RTL of 736ff7d). Stage times on this machine were 189 s (placement),
 at 8.2815 ns, +0.258 ns at 8.0 ns and +0.018 ns of hold, 55.6% by the stage
 summary, with no router marker. The finish stage upsized seven clock leaves
 and split six macro data nets (``reports/finish_repair.txt``). The pictures
-``doc/images/layout_2.0.png`` and ``doc/images/clock_tree_2.0.png`` are of
-r20e.
+of r20e were committed at 20c2d1a; those in ``doc/images`` are now r21's.
 
 Run rec20e is ``make signoff SIGNOFF_FLAGS=--record`` of commit 431b304 on
 r20e's layouts, with ECO round 1 for the 125 MHz revision (run record
@@ -385,3 +385,82 @@ stage it reads 73.59 mW corrected, 73.27 mW less its measured error, where
 r20d's, run again here from its own commit, reads 72.89 mW as in est20d.
 The cause is in the run record "Power with clock gates (release 2.0)",
 section "The base with the gap copy". It stands in ``signoff/pending``.
+
+Base with 4x clock trunks (runs r21 and rec21)
+----------------------------------------------
+
+The tree stage now gives the tree builder the 4x and the 8x for the trunk
+and its repeaters and the 4x as root buffer, which the builder also takes
+for the delay buffers that balance the gated subtrees (the specification's
+section "Clock trees"; the trees tried and their estimates are in the run
+record "Power with clock gates (release 2.0)", section "Clock trunks of 4x
+buffers"). The base was built again from r20e's placement, whose stamps
+matched, with the flow of commit 2957358 at 8 threads (run r21). Stage times
+were 294 s (tree), 349 s (global route), 964 s (detailed route) and 743 s
+(finish). The tree has 1,840 buffers for 5,517 sinks, 994 4x and 846 8x
+after the slew pass, and 73 delay buffers. Global routing left no overflow.
+The flow's final figures were +0.381 ns at 8.2815 ns, +0.100 ns at 8.0 ns
+and +0.010 ns of hold, 55.6%, with no router marker. The finish stage
+upsized ten clock leaves and split ten macro data nets
+(``reports/finish_repair.txt``). The pictures ``doc/images/layout_2.0.png``
+and ``doc/images/clock_tree_2.0.png`` are of r21.
+
+Run rec21 is ``make signoff SIGNOFF_FLAGS=--record`` of commit 7fb3dde on
+r21's layouts, with ECO round 1 for the 125 MHz revision (run record "Timing
+ECO to 125 MHz", section "Release 2.0: base with 4x clock trunks"). The
+sign-off command's last lines::
+
+  SIGNOFF PASS demura: 31 passed; not applicable: frozen, levels, record
+  SIGNOFF PASS demura_eco: 32 passed; not applicable: levels, record
+
+Every own step of ``make signoff`` passed, the SRAM power check of both
+revisions among them::
+
+  PASS macro_power_demura: corrected total 72.354 mW within the goal of 73.000 mW
+  PASS macro_power_demura_eco: corrected total 72.644 mW within the goal of 75.600 mW
+
+and ``make handoff-all`` then wrote the views of both revisions (run h21,
+run record "Hand-off views of the base revision").
+
+==========================  ======================  ======================
+figure                      base (8.2815 ns)        125 MHz (8.0 ns)
+==========================  ======================  ======================
+setup, slow corner          +0.053 ns               +0.086 ns
+hold, fast corner           +0.007 ns               +0.007 ns
+clock slew at registers     108.8 ps (at most 150)  109.0 ps
+clock latency, slow         3.203 ns                3.204 ns
+port skew, clk, slow        0.387 ns (at most 0.5)  0.387 ns
+static IR drop              0.064%                  0.064%
+DRC, LVS, antenna           clean                   clean
+power, clock (typical)      67.16, 14.26 mW         67.40, 14.41 mW
+corrected total             72.35 mW (goal 73.0)    72.64 mW (goal 75.6)
+cell area (sign-off)        938,408 um2             938,640 um2
+==========================  ======================  ======================
+
+Gating checks at 8.0 ns (``scripts/gating_checks.tcl``), worst of the 43
+gates, ns::
+
+  layout     setup slow  setup fast  hold slow  hold fast  worst setup at
+  base       0.144       4.875       0.538      0.187      u_window.u_gate_store
+  125 MHz    0.143       4.875       0.538      0.187      u_window.u_gate_store
+
+Against r20e the base takes 0.97 mW less by the sign-off (68.13 to
+67.16 mW), 1.07 mW less clock power, and clears the corrected goal by
+0.65 mW. The tree costs timing margin: setup at 8.2815 ns fell from +0.196
+to +0.053 ns, hold from +0.019 to +0.007 ns, the registers' spread at the
+slow corner grew from 0.88 to 1.30 ns (the sign-off's clock skew), and the
+port skew from 0.264 to 0.387 ns. The port registers farthest from the mean
+are the banks' read-data capture registers at the ends of scan chains,
+clocked behind the bank's read gate, 0.388 ns late (``gen_bank[4]``'s
+``high_data[0]``, chain end at ``scan_out[5]``). ``make port-skew-estimate``
+read 0.453 ns on r21's tree stage (0.364 ns on the final database with
+placement parasitics) and 0.247 ns on r20e's; an earlier form of that
+estimate left out the scan ports and read 0.186 and 0.211 ns, which is why
+the tree was routed without that figure in view. The 125 MHz revision needed
+58 resized cells where r20e's needed 20, and its gates' worst setup fell
+from +0.311 to +0.143 ns.
+
+After the record run the tree stage's comment was corrected (commits
+ad3bd33 and ba0569e); rebuilt with each, the stage gave r21's ``5_cts.odb``
+byte for byte (the same SHA-256), so the later stages' stamps held and r21's
+layouts, its sign-off and its hand-off views stand for commit ba0569e.

@@ -237,8 +237,91 @@ A probe of power recovery at the global route (``repair_timing
 969 cells and left +0.05 ns of setup, and saved 0.19 mW of combinational
 power in the estimate (73.69 to 73.50 mW corrected, both on placement
 parasitics). That alone would not clear the goal with a margin, and it
-was not routed. The goal stays open in ``signoff/pending`` with this
-analysis.
+was not routed. The goal was left open in ``signoff/pending`` with this
+analysis until the trunk change below.
+
+Clock trunks of 4x buffers
+--------------------------
+
+On r20e's tree stage the clock buffers took 15.21 mW of the estimate. The
+tree builder had been given the 8x alone for the trunk, its repeaters and
+each root, and it takes the delay buffers that balance the gated subtrees
+from the root buffer, so the 1,173 trunk and root buffers (8.77 mW, with two
+16x from the slew pass taking 0.05 mW more) and the 99 delay buffers
+(1.31 mW) were all 8x, beside 592 4x leaves (4.94 mW). An 8x takes twice the
+4x's internal energy a transition (0.037 against 0.018 pJ in the typical
+corner's tables at light load) and 2.3 times its input capacitance (8.6
+against 3.7 fF), while a trunk net between repeaters carries up to about
+100 um of wire and one or two buffer inputs, which a 4x can drive within
+the builder's slew.
+
+Two trees were built on r20e's placement with the tree stage otherwise
+unchanged, each estimated with ``make power-estimate POWER_STAGE=5_cts`` and
+``make port-skew-estimate POWER_STAGE=5_cts``:
+
+ct21a
+    The 4x alone as root, trunk, repeater and delay buffer (8 threads).
+ct21b
+    The 4x as root and delay buffer, and the builder's choice between the 4x
+    and the 8x for the trunk and its repeaters (4 threads). Run r21's tree
+    stage, at 8 threads from the same placement, gave the same database
+    figures to the last digit.
+
+Tree stage, estimates at the typical corner (mW) and the flow's timing
+(ns; arrivals at the slow corner):
+
+====================================  ==============  ==============  ==============
+figure                                r20e (est20e)   ct21a           ct21b (r21)
+====================================  ==============  ==============  ==============
+trunk and root buffers, 4x / 8x /     0 / 1,173 / 2   1,137 / 36 / 2  328 / 845 / 2
+16x
+delay buffers                         99 8x           101 4x          72 4x, 1 8x
+clock buffers, all (est.)             15.21           12.21           14.14
+clock power (est.)                    15.38           12.36           14.29
+total (est.)                          68.40           65.68           67.36
+corrected total (est.)                73.59           70.87           72.55
+hold delay cells                      457             862             606
+mean register arrival                 3.23            4.07            3.37
+registers' spread                     0.82            1.41            1.17
+port registers, worst from the mean   0.247           0.544           0.453
+setup at 8.2815 / 8.0                 +0.276 /        +0.286 /        +0.313 /
+                                      +0.101          +0.090          +0.103
+hold, fast corner                     +0.050          +0.049          +0.048
+====================================  ==============  ==============  ==============
+
+The builder took the 4x for 328 of the 1,175 trunk and root positions when
+given the choice, and the balancing needed fewer delay buffers (73 against
+99). ct21a saved 1.7 mW more, but every timing figure of its tree was worse:
+the 4x's longer stages raised the mean latency by 0.84 ns and the spread by
+0.59 ns, the port registers stood up to 0.54 ns from the mean, over the
+sign-off's 0.5 ns, and hold repair took 862 delay cells. ct21b cleared the
+power estimate's gate, 72.55 mW corrected less the 0.27 to 0.32 mW that the
+estimate read high on r20d and r20e, with setup and hold after the tree
+near r20e's, but with its spread 0.35 ns wider and its port registers up to
+0.45 ns from the mean. It is the tree of run r21 (flow of commit 2957358).
+
+An earlier form of ``make port-skew-estimate`` left out the scan ports and
+read 0.211, 0.383 and 0.186 ns for the three trees; the figures above are
+from the estimate as committed, which counts them and finds 335 port
+registers of ``clk`` on r21, as many as the sign-off's clocks check.
+r21 was routed on the earlier form's 0.186 ns.
+
+The record run rec21 on r21's layouts (run record "New base of release
+2.0: wire RC, clock trees and closure", section "Base with 4x clock
+trunks"), typical corner, mW:
+
+==========================  ==============  ==============  ===========
+revision                    total, clock    corrected       goal
+==========================  ==============  ==============  ===========
+base, r20e (rec20e)         68.13, 15.33    73.32           73.0 / 17.4
+base, r21 (rec21)           67.16, 14.26    72.35           73.0 / 17.4
+125 MHz, r20e (rec20e)      68.39, 15.50    73.63           75.6 / 18.0
+125 MHz, r21 (rec21)        67.40, 14.41    72.64           75.6 / 18.0
+==========================  ==============  ==============  ===========
+
+The estimate at the tree stage read 0.20 mW high on r21 (72.55 against
+72.35 mW corrected). Both revisions now meet both goals by both totals,
+the base's corrected total by 0.65 mW.
 
 Not checked
 -----------
@@ -248,4 +331,5 @@ Not checked
 - The window, as in release 1.4, leaves out the vertical blanking, the
   loading of the first rows and APB writes.
 - The clean ``--release`` run of release 2.0 has not been made; the
-  figures above come from the record run on the layouts of run r20d.
+  figures above come from the record runs on the layouts of runs r20d,
+  r20e and r21.

@@ -68,3 +68,8 @@ est20e,"make power-estimate on r20e's 5_cts after its route: 68.40 mW (clock 15.
 rec20e,"make signoff SIGNOFF_FLAGS=--record of 431b304 on r20e's layouts: SIGNOFF PASS demura (31 passed) and demura_eco (32 passed), goals and faults passing, runs/signoff.csv renewed; base 68.13 mW (clock 15.33), corrected 73.32 against 73.0, the SRAM power check fails; 125 MHz 68.39 mW (clock 15.50), corrected 73.63, setup +0.099 ns at 8.0; ECO round 1 resized 20 cells (0.03%); every other own step passed, restart test and gray_gaps among them; gating checks of 43 gates, worst +0.311 ns setup and +0.242 ns hold",2370.72 x 1186.92,8.2815,+0.196,0,+0.019,none,0,939562,55.6,0,layout-2.0.rst
 h20e,"make handoff-all on rec20e's layouts with the TopMetal1 obstruction and the port checks over every end: every view of both revisions written, every read-back passing (TopMetal1 obstruction and pins cover the outline, 12325 grid shapes covered)",2370.72 x 1186.92,,,,,,,,,,handoff.rst
 rp20e,"probe: repair_timing -recover_power 100 on r20e's 6_grt at 8.0 ns: 969 cells resized, +0.05 ns left; estimate 73.69 to 73.50 mW corrected on placement parasitics; not routed",2370.72 x 1186.92,8.0,+0.05,0,,,,,,,power-2.0.rst
+ct21a,"tree stage on r20e's placement with the 4x alone as root, trunk, repeater and delay buffer (8 threads): 1,137 4x / 36 8x / 2 16x trunk and root buffers, 101 4x delay buffers; estimate 65.68 mW (clock 12.36), corrected 70.87; setup +0.286 / +0.090 ns at 8.2815 / 8.0; mean register arrival 4.07 ns at slow, spread 1.41 ns; port registers up to 0.544 ns from the mean (make port-skew-estimate); 862 hold delay cells; not routed",2370.72 x 1186.92,8.2815,+0.286,0,+0.049,,,,55.2,0,power-2.0.rst
+ct21b,"tree stage on r20e's placement with the 4x as root and delay buffer and the builder's choice of 4x or 8x for the trunk (4 threads): 328 4x / 845 8x / 2 16x trunk and root buffers, 73 delay buffers; estimate 67.36 mW (clock 14.29), corrected 72.55; setup +0.313 / +0.103 ns; mean arrival 3.37 ns, spread 1.17 ns; port registers up to 0.453 ns from the mean; the tree stage of r21 gave the same figures at 8 threads",2370.72 x 1186.92,8.2815,+0.313,0,+0.048,,,,55.3,0,power-2.0.rst
+r21,"base from r20e's placement with the 4x in the clock trunks (flow of 2957358, 8 threads), flow's final figures: +0.381 ns at 8.2815, +0.100 ns at 8.0; tree 1,840 buffers (994 4x, 846 8x) and 73 delay buffers for 5,517 sinks; router markers 0; estimate before routing 72.55 mW corrected (ct21b)",2370.72 x 1186.92,8.2815,+0.381,0,+0.010,none,0,938408,55.6,0,layout-2.0.rst
+rec21,"make signoff SIGNOFF_FLAGS=--record of 7fb3dde on r21's layouts: SIGNOFF PASS demura (31 passed) and demura_eco (32 passed), goals and faults passing, runs/signoff.csv renewed; base 67.16 mW (clock 14.26), corrected 72.35 against 73.0; 125 MHz 67.40 mW (clock 14.41), corrected 72.64, setup +0.086 ns at 8.0; ECO round 1 resized 58 cells (0.09%); every own step passed; port skew 0.387 ns, hold +0.007 ns; gating checks of 43 gates, worst +0.144 ns setup and +0.187 ns hold",2370.72 x 1186.92,8.2815,+0.053,0,+0.007,none,0,938408,55.6,0,layout-2.0.rst
+h21,"make handoff-all at the end of rec21 on r21's layouts: every view of both revisions written, every read-back passing (TopMetal1 obstruction in 283 rectangles, 12325 grid shapes covered; model and block within 10 ps at every corner)",2370.72 x 1186.92,,,,,,,,,,handoff.rst

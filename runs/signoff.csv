@@ -16,19 +16,19 @@ demura,bench_workload_line_clocks,1360
 demura,bench_workload_rows,2
 demura,bench_workload_start_ns,204433
 demura,bench_workload_words,642
-demura,cell_area_um2,939562
+demura,cell_area_um2,938408
 demura,core_area_um2,2.81385e+06
 demura,die_area_um2,2.89201e+06
-demura,excepted_endpoints,11328
+demura,excepted_endpoints,11326
 demura,exceptions,10
-demura,hold_slack_ns,0.018715
+demura,hold_slack_ns,0.00655
 demura,max_delays_ns,68.2815
 demura,period_ns,8.2815
-demura,power_mw,68.129
-demura,setup_slack_ns,0.195667
+demura,power_mw,67.1595
+demura,setup_slack_ns,0.05332
 demura,synth_cells,57432
-demura,timed_endpoints,33531
-demura,wire_length_um,3.94294e+06
+demura,timed_endpoints,33530
+demura,wire_length_um,3.94832e+06
 demura_eco,bench_pixels_per_clock,2
 demura_eco,bench_workload_bank0_reads,2600
 demura_eco,bench_workload_bank0_writes,321
@@ -46,19 +46,19 @@ demura_eco,bench_workload_line_clocks,1408
 demura_eco,bench_workload_rows,2
 demura_eco,bench_workload_start_ns,204400
 demura_eco,bench_workload_words,642
-demura_eco,cell_area_um2,939658
+demura_eco,cell_area_um2,938640
 demura_eco,core_area_um2,2.81385e+06
 demura_eco,die_area_um2,2.89201e+06
-demura_eco,excepted_endpoints,11328
+demura_eco,excepted_endpoints,11326
 demura_eco,exceptions,10
-demura_eco,hold_slack_ns,0.018771
+demura_eco,hold_slack_ns,0.006567
 demura_eco,max_delays_ns,68
 demura_eco,period_ns,8
-demura_eco,power_mw,68.3899
-demura_eco,setup_slack_ns,0.098937
+demura_eco,power_mw,67.4029
+demura_eco,setup_slack_ns,0.086488
 demura_eco,synth_cells,57432
-demura_eco,timed_endpoints,33531
-demura_eco,wire_length_um,3.94293e+06
+demura_eco,timed_endpoints,33530
+demura_eco,wire_length_um,3.94835e+06
 demura_eco_fix,bench_pixels_per_clock,2
 demura_eco_fix,bench_workload_bank0_reads,2600
 demura_eco_fix,bench_workload_bank0_writes,321

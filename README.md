@@ -4,7 +4,7 @@ The demura interpolator corrects the mura of a QHD LCD panel inside the monitor'
 
 ![Routed layout of the base revision](doc/images/layout_1.2.png)
 
-*Routed layout of the base revision of release 1.2 (run r12; 2370.72 x 1186.92 um core), written by `flow/gds.py` and scaled to 800 pixels with ImageMagick: macros in two rows along the north and south edges with their pins towards the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap. The routed base of release 2.0 (run r20e, SIGNOFF PASS in run rec20e with its base's corrected power goal open, release not yet made) is `doc/images/layout_2.0.png`, and its clock trees are drawn in `doc/images/clock_tree_2.0.png` (`flow/clock_tree_report.py` and `flow/clock_tree_picture.py`; trunks red, leaves blue, SRAM taps green, clock gates orange).*
+*Routed layout of the base revision of release 1.2 (run r12; 2370.72 x 1186.92 um core), written by `flow/gds.py` and scaled to 800 pixels with ImageMagick: macros in two rows along the north and south edges with their pins towards the logic band; pixel in on the west edge, pixel out on the east edge, knot stream, APB, test and clock pins in the south gap. The routed base of release 2.0 (run r21, SIGNOFF PASS in run rec21 with every own check passing, release not yet made) is `doc/images/layout_2.0.png`, and its clock trees are drawn in `doc/images/clock_tree_2.0.png` (`flow/clock_tree_report.py` and `flow/clock_tree_picture.py`; trunks red, leaves blue, SRAM taps green, clock gates orange).*
 
 ## Deliverables
 
@@ -24,15 +24,15 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 
 ## Targets and results
 
-**Release 2.0 is in progress** on main and is **not signed off**: both revisions of its base r20e gave SIGNOFF PASS in the record run rec20e and their hand-off views pass every read-back, but the base misses its power goal by the corrected total (73.32 mW against 73.0 mW, the project's SRAM power check), and the clean `--release` run of one commit has not been made. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals (`runs/power-2.0.rst`, `runs/layout-2.0.rst`). What stands:
+**Release 2.0 is in progress** on main and is **not signed off**: both revisions of its base r21 gave SIGNOFF PASS in the record run rec21, every own check of `make signoff` passed on both, their power goals included, and their hand-off views pass every read-back, but the clean `--release` run of one commit has not been made. It builds a new base of both revisions from RTL in the frozen outline, with clock gates in the RTL to meet the power goals (`runs/power-2.0.rst`, `runs/layout-2.0.rst`). What stands:
 
 - The rule of release 1.3 (a line with a knot row that is not valid passes unchanged) is in the RTL (`rtl/dm_timing.sv`), the testbench is the specification's locked one (release 1.4's with the rule), and the two faults of the rule (`tests/faults/fix_*.patch`) are planted in both revisions' configurations.
 - 27 new clock gates stop 1,499 flip-flops of `clk` when they do not load, and the gray stage's pixel delay is a ring of seven entries, each clocked once in seven edges (the specification's section "Clock gates for power", with the decision on every gating candidate of release 1.4). The locked testbench passes all twelve runs, with 99.68% of lines and 99.26% of branches covered and mutants caught at 96.7% and 90%, the same three survivors (now numbered 17, 95 and 105) still proved redundant by `tests/formal/run.sh` (run s3m; the record run's mutants check found the same three).
 - Each pair is corrected with the configuration of its own frame, also when VSYNC is first sampled right after the frame's last pair: the gray stage reads the gap from a copy of the gaps one clock behind the shadow, since it reads the levels one clock before the gap (the specification's section "Configuration"; review row F1). The directed test `make restart-test` changes the configuration at restarts one to three clocks after a frame's last pair, checks every pair against the model, and its control with the gray stage of commit 68e89b0 fails on the three pairs that took the next frame's gaps (`make restart-test-control`); the proof `gray_gaps` shows that P2's gap is always the one in force when P1 read the levels. Both run in CI and `make signoff`.
 - Each changed part is proved equal to its ungated version of commit 12b363d by k-induction, the five banks with the vertical stage together (`make gate-proofs`, run gp1, `runs/proofs-2.0.rst`), and a reset of `clk` alone during a bank read leaves every output as the ungated RTL gives it (`make reset-test`, run rs20, `runs/reset-2.0.rst`). Both run in CI and `make signoff`, each with its planted faults.
-- The power estimate before routing takes its activity from the workload on the synthesized netlist (`make power-estimate`) and read 0.49 mW high at the tree stage on release 1.4's layout (run est14, `runs/estimate-rel14.rst`). Every layout of the gated RTL was routed only after its estimate at the tree stage, less that error, cleared both goals; on the base of 2.0 it read 0.32 mW high at both periods (est20d).
-- The flow's wire RC is fitted again on the first routed layout of the gated RTL (run r20a), with every layer given a resistance and the estimates' via count corrected (`flow/rc_fitted.tcl`, run rcf20). The tree stage gives a buffer to any clock gate left with more than 4 loads and moves every clock gate and every cell it adds out of the macros' partial keep-out, the spare modules stand beyond it, and the finish stage checks every clock leaf driver on the sign-off's extraction against 0.17 ns at the slow corner and repairs those over it.
-- The base of release 2.0 is run r20e (RTL of commit 736ff7d with the gap copy, flow of commit 18c5c75, 8 threads, from synthesis), and its 125 MHz revision ECO round 1 on it, which resized 20 cells (0.03% of 67,077 logic instances; `runs/eco.rst`). Run rec20e, `make signoff SIGNOFF_FLAGS=--record` of commit 431b304 on those layouts, gave **SIGNOFF PASS** for `demura` and `demura_eco`, goals and faults included, renewed `runs/signoff.csv`, and passed every own check of `make signoff` except the SRAM power check of the base. `make handoff-all` on the same layouts then wrote every view of both revisions with every read-back passing (run h20e, `runs/handoff.rst`). The abstract now obstructs TopMetal1 over the block around the supply straps, and its read-back requires that and fails on the previous abstract (review row F2); the delivered Liberty models' output pins have no capacitance, since the clock-to-output tables hold it. The first base of release 2.0, r20d before the gap copy, passed everything in run rec20 with 72.57 mW corrected; r20e takes 0.75 mW more, which its tree stage already showed, spread over the clock subtrees and hold buffers (`runs/power-2.0.rst`). The estimate before routing was not run on r20e before its route. Typical-corner power and sign-off timing:
+- The power estimate before routing takes its activity from the workload on the synthesized netlist (`make power-estimate`) and read 0.49 mW high at the tree stage on release 1.4's layout (run est14, `runs/estimate-rel14.rst`). Every layout of the gated RTL but r20e was routed only after its estimate at the tree stage, less that error, cleared both goals; on the bases of 2.0 it read 0.32 mW high at both periods (est20d) and 0.20 mW high on r21 (ct21b against rec21). `make port-skew-estimate` gives, on the same database, how far the registers on port paths stand from the mean latency; on r21's tree stage it read 0.453 ns where the sign-off gave 0.387 ns on the routed layout (`runs/power-2.0.rst`).
+- The flow's wire RC is fitted again on the first routed layout of the gated RTL (run r20a), with every layer given a resistance and the estimates' via count corrected (`flow/rc_fitted.tcl`, run rcf20). The tree stage builds the trunks from 4x and 8x buffers, the 4x wherever the builder finds that it meets the slew and delay, with 4x roots and balancing delay buffers (the specification's section "Clock trees"), gives a buffer to any clock gate left with more than 4 loads and moves every clock gate and every cell it adds out of the macros' partial keep-out, the spare modules stand beyond it, and the finish stage checks every clock leaf driver on the sign-off's extraction against 0.17 ns at the slow corner and repairs those over it.
+- The base of release 2.0 is run r21 (RTL of commit 736ff7d with the gap copy, flow of commit 2957358 with 4x clock trunks, 8 threads, from the placement of r20e, whose stamps matched), and its 125 MHz revision ECO round 1 on it, which resized 58 cells (0.09% of 67,247 logic instances; `runs/eco.rst`). Run rec21, `make signoff SIGNOFF_FLAGS=--record` of commit 7fb3dde on those layouts, gave **SIGNOFF PASS** for `demura` and `demura_eco`, goals and faults included, renewed `runs/signoff.csv`, passed every own check of `make signoff`, the SRAM power check of both revisions among them, and wrote every hand-off view of both revisions with every read-back passing (run h21, `runs/handoff.rst`). The flow of commit ba0569e, whose tree stage differs from 2957358's in comments only, rebuilt r21's tree-stage database byte for byte (SHA-256), so the later stages' stamps held and the layouts stand. The clock trunks, roots and delay buffers had been 8x alone: on r20e, which passed everything else in run rec20e, the base took 73.32 mW corrected against 73.0 mW. With 4x where it serves, the tree stage's estimate fell from 73.59 to 72.55 mW corrected and the sign-off's clock power from 15.33 to 14.26 mW; the tree's latency spread grew, which cost setup, hold and port-skew margin (`runs/power-2.0.rst`, section "Clock trunks of 4x buffers", and `runs/layout-2.0.rst`). The abstract obstructs TopMetal1 over the block around the supply straps, and its read-back requires that and fails on the previous abstract (review row F2); the delivered Liberty models' output pins have no capacitance, since the clock-to-output tables hold it. The first base of release 2.0, r20d before the gap copy, passed everything in run rec20 with 72.57 mW corrected. Typical-corner power and sign-off timing:
 
 | layout | power, clock | corrected (SRAMs from accesses) | goal | setup | hold (fast) | clock slew |
 |---|---|---|---|---|---|---|
@@ -40,12 +40,14 @@ The layout carries 75 spare modules of 10 cells (inverters, NAND2, NOR2, AOI21, 
 | release 1.4 125 MHz (rel14) | 75.31, 16.75 mW | 80.55 mW | 75.6 / 18.0 mW | +0.102 ns at 8.0 | +0.020 ns | 134.0 ps |
 | 2.0 first base r20d (rec20) | 67.38, 14.72 mW | 72.57 mW | 73.0 / 17.4 mW | +0.125 ns at 8.2815 | +0.014 ns | 109.4 ps |
 | 2.0 125 MHz on r20d (rec20) | 67.62, 14.88 mW | 72.86 mW | 75.6 / 18.0 mW | +0.006 ns at 8.0 | +0.014 ns | 109.4 ps |
-| **2.0 base r20e (rec20e)** | **68.13, 15.33 mW** | **73.32 mW (over)** | 73.0 / 17.4 mW | +0.196 ns at 8.2815 | +0.019 ns | 117.4 ps |
-| **2.0 125 MHz on r20e (rec20e)** | **68.39, 15.50 mW** | **73.63 mW** | 75.6 / 18.0 mW | +0.099 ns at 8.0 | +0.019 ns | 117.4 ps |
+| 2.0 base r20e (rec20e) | 68.13, 15.33 mW | 73.32 mW (over) | 73.0 / 17.4 mW | +0.196 ns at 8.2815 | +0.019 ns | 117.4 ps |
+| 2.0 125 MHz on r20e (rec20e) | 68.39, 15.50 mW | 73.63 mW | 75.6 / 18.0 mW | +0.099 ns at 8.0 | +0.019 ns | 117.4 ps |
+| **2.0 base r21 (rec21)** | **67.16, 14.26 mW** | **72.35 mW** | 73.0 / 17.4 mW | +0.053 ns at 8.2815 | +0.007 ns | 108.8 ps |
+| **2.0 125 MHz on r21 (rec21)** | **67.40, 14.41 mW** | **72.64 mW** | 75.6 / 18.0 mW | +0.086 ns at 8.0 | +0.007 ns | 109.0 ps |
 
-  Both revisions of r20e: static IR drop 0.072% at most, DRC, LVS and antenna clean, port skew 0.26 ns against 0.5 ns, utilization 55.6% by the sign-off. The 43 clock gates meet their gating checks at 8.0 ns at both corners on both layouts, the worst at +0.311 ns of setup and +0.242 ns of hold (`scripts/gating_checks.tcl` in `make signoff`). Earlier layouts of the gated RTL (r20a, r20b, r20c) broke the floorplan check and are not the base; they and r20d are in `runs/layout-2.0.rst`. The layout of r20e is drawn in `doc/images/layout_2.0.png` and its clock trees, with the gates, in `doc/images/clock_tree_2.0.png`.
+  Both revisions of r21: static IR drop 0.064% at most, DRC, LVS and antenna clean, clock latency 3.20 ns and port skew 0.39 ns against 0.5 ns at the slow corner (r20e: 3.05 and 0.26 ns), utilization 55.6% by the sign-off. The 43 clock gates meet their gating checks at 8.0 ns at both corners on both layouts, the worst at +0.144 ns of setup and +0.187 ns of hold (`scripts/gating_checks.tcl` in `make signoff`). Earlier layouts of the gated RTL (r20a, r20b, r20c) broke the floorplan check and are not the base; they, r20d and r20e are in `runs/layout-2.0.rst`. The layout of r21 is drawn in `doc/images/layout_2.0.png` and its clock trees, with the gates, in `doc/images/clock_tree_2.0.png`.
 
-Open for release 2.0: the base's corrected power goal (`macro_power_demura` in `signoff/pending`, 73.32 mW against 73.0 mW, with its analysis; a probe of power recovery at the global route saved only 0.19 mW in the estimate), then one clean `make signoff SIGNOFF_FLAGS=--release` of main from an empty build folder, with `runs/release-2.0.rst`, and the released checksums (`eco/fix/released.sha256`) and the list of released stage inputs (`scripts/released_inputs.sh`, out of `make signoff` until then), renewed from that run. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is signed off, the figures below are those of the releases named.
+Open for release 2.0: one clean `make signoff SIGNOFF_FLAGS=--release` of main from an empty build folder, with `runs/release-2.0.rst`, and the released checksums (`eco/fix/released.sha256`) and the list of released stage inputs (`scripts/released_inputs.sh`, out of `make signoff` until then), renewed from that run. The fixed revisions and the fix stage's change of release 1.3 have left `make signoff` and CI, since they build layouts of release 1.x. Releases 1.0 to 1.4 are built from their own commits (below), each by a clean `make signoff` of that commit. The fix stage's scripts stay in `eco/fix/` for the next metal-only change, which will bring its own change, patches and configurations and start from release 2.0's masks. Until release 2.0 is signed off, the figures below are those of the releases named.
 
 **Release 1.4** is commit eb993cb and is **not signed off**: each revision misses its total power goal on the new window, the base revisions by the sign-off's total and by the corrected one, the 125 MHz revisions by the corrected one. Run rel14, one clean `make signoff` of eb993cb from an empty build folder without `--release` (`runs/release-1.4.rst`), gave SIGNOFF OPEN for the base and the fixed base (open: the power goal) and SIGNOFF PASS for both 125 MHz revisions, passed every own check with the SRAM power check open on all four, and wrote every hand-off view. The four layouts are those of release 1.3, checked byte for byte (`eco/fix/released.sha256`, `signoff/fixed_layouts.sha256`), and every other target of release 1.3 stands. Power is now taken on a window of 16 whole lines, from the prefetch of line 16 to that of line 32, in which rows 5 and 6 of the knot table stream in at the nominal rate of the chip's flash loader (one word every 24 clocks), with DE high on 1280 clocks of each line (the specification's section "Power workload"). The 125 MHz revisions run their panel's 1408-clock lines. The power tool counts each SRAM's access energy from independent pin duties, at about the square of the read duty, so the project's check `scripts/macro_power.py` computes the macros' power from the workload's reads and writes and gives a corrected total, which the goals must hold as well. Figures of the record run rec14 (`runs/power-1.4.rst`), which run rel14 reproduced to the last digit, typical corner:
 
@@ -96,7 +98,7 @@ The added cell is an antenna diode that the round's detailed route needed. Fille
 
 ## What is closed and what is open
 
-Main holds release 2.0 in progress, **not signed off**. Closed on main: the base r20e and its 125 MHz revision give SIGNOFF PASS with goals and faults in the record run rec20e (commit 431b304; its figures are in the section above and in `runs/signoff.csv`), every own check of `make signoff` passes on both layouts except the base's SRAM power check (the directed restart test, the gap proof and the gating checks of all 43 gates among them), and the hand-off views of both revisions are written with every read-back passing (run h20e, commit 431b304). Open: `macro_power_demura` in `signoff/pending` (corrected 73.32 mW against 73.0 mW), one clean `make signoff SIGNOFF_FLAGS=--release` of main from an empty build folder, `runs/release-2.0.rst`, and the renewed checksums and released-inputs list. The figures of release 2.0 in this README come from commit 431b304 (r20e, rec20e, h20e; later commits change documents and records only) and, for the first base r20d, from commits 926a395 (rec20) and 3c2f526 (h20). Everything below is the state of release 1.4 and its layouts, which stay buildable from commit eb993cb.
+Main holds release 2.0 in progress, **not signed off**. Closed on main: the base r21 and its 125 MHz revision give SIGNOFF PASS with goals and faults in the record run rec21 (commit 7fb3dde; its figures are in the section above and in `runs/signoff.csv`), every own check of `make signoff` passes on both layouts (the SRAM power checks, the directed restart test, the gap proof and the gating checks of all 43 gates among them), and the hand-off views of both revisions are written with every read-back passing (run h21). Open: one clean `make signoff SIGNOFF_FLAGS=--release` of main from an empty build folder, `runs/release-2.0.rst`, and the renewed checksums and released-inputs list. The figures of release 2.0 in this README come from commit 7fb3dde (r21, rec21, h21; later commits change documents, records, comments and the port-skew estimate only; commit ba0569e's tree stage gives r21's database byte for byte), for r20e from commit 431b304 (rec20e, h20e) and, for the first base r20d, from commits 926a395 (rec20) and 3c2f526 (h20). Everything below is the state of release 1.4 and its layouts, which stay buildable from commit eb993cb.
 
 Release 1.4 (commit eb993cb) is **not signed off**. Run rel14 gave, from an empty build folder with one `make signoff`,
 
